@@ -74,3 +74,10 @@ max = 8200
 figure = "bench_latency_cycles"
 min = 10
 max = 10
+
+# outline fixed at RTL freeze: die 2857.44 x 1924.02 um, core 2806.56 x
+# 1871.10 um at 52% starting utilization and 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 5497000
+max = 5498500
