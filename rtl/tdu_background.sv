@@ -111,9 +111,11 @@ module tdu_background (
     logic [23:0] limit;
     logic        above_limit;
     logic [16:0] mean_step;
-    logic [16:0] spread;
-    logic [16:0] deviation_step;
+    logic [16:0] above_step;
+    logic [16:0] below_step;
     logic [16:0] new_mean;
+    logic [16:0] above_deviation;
+    logic [16:0] below_deviation;
     logic [16:0] new_deviation;
     logic [15:0] s5_mean;
     logic [15:0] s5_deviation;
@@ -141,15 +143,18 @@ module tdu_background (
     assign above_limit = ~excess[17] & ({3'b000, excess[16:0], 4'b0000} > limit);
 
     // update, both shifts rounding toward minus infinity
-    // The magnitude less the deviation is formed for both signs of the
-    // difference and then selected, which keeps the subtracts side by side.
+    // The deviation is updated for both signs of the difference and then
+    // selected, so that the sign of the difference is not in series with
+    // the shift and the add.
     assign mean_step = $signed(difference) >>> s4_mean_shift;
     assign new_mean = {1'b0, s4_mean} + mean_step;
     assign above_spread = {1'b0, s4_scaled} - {1'b0, s4_mean} - {1'b0, s4_deviation};
     assign below_spread = {1'b0, s4_mean} - {1'b0, s4_scaled} - {1'b0, s4_deviation};
-    assign spread = difference[16] ? below_spread : above_spread;
-    assign deviation_step = $signed(spread) >>> s4_deviation_shift;
-    assign new_deviation = {1'b0, s4_deviation} + deviation_step;
+    assign above_step = $signed(above_spread) >>> s4_deviation_shift;
+    assign below_step = $signed(below_spread) >>> s4_deviation_shift;
+    assign above_deviation = {1'b0, s4_deviation} + above_step;
+    assign below_deviation = {1'b0, s4_deviation} + below_step;
+    assign new_deviation = difference[16] ? below_deviation : above_deviation;
 
     always_ff @(posedge s5_clock) begin
       if (s4_learning) begin
