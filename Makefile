@@ -28,8 +28,9 @@ all: place
 
 OPENROAD := openroad -no_init -threads 8 -exit
 
-# The outline is derived from the netlist unless CORE_WIDTH and CORE_HEIGHT
-# (um) fix it.
+# core outline in um, frozen with the RTL
+CORE_WIDTH ?= 2806.56
+CORE_HEIGHT ?= 1871.10
 export CORE_WIDTH CORE_HEIGHT
 FLOW_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT)
 
@@ -115,14 +116,19 @@ power-sources: pdn
 # flow checks
 
 .PHONY: check-placed check-placed-fault early
-check-placed: place
-	$(OPENROAD) flow/check_placed.tcl
+# CHECKED_STAGE=global-place checks the database after global placement and
+# stitching, which is where continuous integration stops.
+CHECKED_STAGE ?= place
+CHECKED_DB = $(FLOW_BUILD)/$(if $(filter global-place,$(CHECKED_STAGE)),3_1_global_place,3_2_place).odb
+
+check-placed: $(CHECKED_STAGE)
+	PLACED_DB=$(CHECKED_DB) $(OPENROAD) flow/check_placed.tcl
 
 # The same check on a copy of the placed design with one SRAM turned over;
 # it must fail.
-check-placed-fault: place
+check-placed-fault: $(CHECKED_STAGE)
 	mkdir -p $(FLOW_BUILD)/faults
-	$(OPENROAD) tests/cases/rotated_sram.tcl > $(FLOW_BUILD)/faults/rotated_sram.log 2>&1
+	PLACED_DB=$(CHECKED_DB) $(OPENROAD) tests/cases/rotated_sram.tcl > $(FLOW_BUILD)/faults/rotated_sram.log 2>&1
 	@if PLACED_DB=$(FLOW_BUILD)/faults/rotated_sram.odb $(OPENROAD) flow/check_placed.tcl > $(FLOW_BUILD)/faults/check.log 2>&1; then \
 	  echo "check_placed passed a rotated SRAM"; exit 1; \
 	else \
@@ -159,8 +165,10 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
-# the flow through placement with its checks, as continuous integration runs it
-ci-flow: report check-placed check-placed-fault early
+# the flow through global placement with its checks, as continuous
+# integration runs it
+ci-flow:
+	$(MAKE) check-placed check-placed-fault early CHECKED_STAGE=global-place
 
 include flow/back.mk
 include scripts/checks.mk

@@ -23,8 +23,9 @@ repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_stdcell_slow_1p08V_125C/sg1
 repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
 # outline
-# The core holds the cells at 52% with every flip-flop counted as its scan
-# twin, 1.5 times as wide as it is tall. CORE_WIDTH and CORE_HEIGHT fix it.
+# The core was fixed at the RTL freeze, at 52% with every flip-flop counted
+# as its scan twin and 1.5 times as wide as it is tall. The stage stops when
+# the cells outgrow it.
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
@@ -41,19 +42,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set site_width 0.48
-set row_height 3.78
-if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
-    set core_width $::env(CORE_WIDTH)
-    set core_height $::env(CORE_HEIGHT)
-} else {
-    set core_area [expr {($cell_area + $macro_area) / 0.52}]
-    set core_width [expr {ceil(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
-    set core_height [expr {ceil($core_width / 1.5 / $row_height) * $row_height}]
-}
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "outline: %d flip-flops, cells %.0f um2 with scan, macros %.0f um2" $flops $cell_area $macro_area]
-puts [format "outline: core %.2f x %.2f um, utilisation %.2f%%" $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: core %.2f x %.2f um, utilisation %.2f%%" $core_width $core_height $utilisation]
+if {$utilisation > 52.5} {
+    error [format "the cells fill %.2f%% of the frozen core, over 52.5%%" $utilisation]
+}
 
 # The margin of 25 um is rounded up to the site width and the row height,
 # which are also multiples of the track pitches, so tracks and rows line up.

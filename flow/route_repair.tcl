@@ -23,9 +23,11 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # Legalising after the first round moves some cells far (355 um) and the
-# SRAM address hold comes back, so a second round follows.
+# SRAM address hold comes back, so a second round follows. The setup margin
+# covers what routed wires lost against these estimates in the ECO stage of
+# route-s6b (0.25 ns), so that detailed routing starts with that much slack.
 foreach round {1 2} {
-    repair_timing -setup -skip_last_gasp -max_passes 50
+    repair_timing -setup -skip_last_gasp -max_passes 50 -setup_margin 0.25
     repair_timing -hold -hold_margin 0.1
     global_route -start_incremental
     detailed_placement

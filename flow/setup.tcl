@@ -36,6 +36,26 @@ proc design_settings {} {
 
     source $platform/setRC.tcl
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+    # Sign-off extracts 12% more capacitance at the slow corner and 12% less
+    # at the fast one, so the platform's estimates are scaled the same.
+    set channel [open $platform/setRC.tcl]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set scaled 0
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        foreach line $lines {
+            if {[regexp {^set_(layer|wire)_rc (-layer \S+|-signal|-clock) -resistance (\S+) -capacitance (\S+)} \
+                     $line -> kind target resistance capacitance]} {
+                set_${kind}_rc -corner $corner {*}$target -resistance $resistance \
+                    -capacitance [expr {$capacitance * $scale}]
+                incr scaled
+            }
+        }
+    }
+    if {$scaled != 14} {
+        error "expected 7 wire and layer settings in setRC.tcl, found [expr {$scaled / 2}]"
+    }
 }
 
 proc open_stage {name} {

@@ -2,7 +2,7 @@ set build build/flow
 if {[info exists ::env(FLOW_BUILD)]} {
     set build $::env(FLOW_BUILD)
 }
-read_db $build/3_2_place.odb
+read_db $::env(PLACED_DB)
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
         $inst setPlacementStatus PLACED
