@@ -1,6 +1,6 @@
 # clock tree, routing, finishing and views, each stage reading the database
 # of the stage before
-.PHONY: cts global-route route-repair route eco finish views
+.PHONY: cts global-route route-repair route eco finish views views-check
 
 # PLACED= starts from the placement as it stands, without bringing the
 # stages before it up to date.
@@ -35,11 +35,39 @@ finish: eco
 	$(call stage,6_final,flow/setup.tcl flow/summary.tcl flow/finish.tcl flow/stream.sh constraints/tdu_func.sdc $(FLOW_BUILD)/5_3_eco.hash,\
 	  $(OPENROAD) flow/finish.tcl && flow/stream.sh && python3 scripts/no_topmetal2.py $(FLOW_BUILD)/6_final.gds)
 
-# timing views, SPEF and abstract, one session a corner
+# hand-off views: GDS, abstract, netlist, Liberty and SPEF of each corner
+# in a session of its own, then the SDC of each mode. FINISHED= takes the
+# final database as it stands, without bringing the stages before it up to
+# date.
+FINISHED ?= finish
+export VIEWS_DIR ?= build/views
 VIEW_CORNERS = slow typ fast
-views: finish
-	$(call stage,7_views,flow/views.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/6_final.hash,\
-	  for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+VIEW_MODES = func shift
+
+# The stage keeps its hash and log in the views folder rather than in
+# FLOW_BUILD, so that another VIEWS_DIR is written afresh and the flow
+# build is only read.
+views: $(FINISHED)
+	@mkdir -p $(VIEWS_DIR)
+	$(subst $(FLOW_BUILD)/7_views,$(VIEWS_DIR)/7_views,$(call stage,7_views,flow/views.tcl constraints/tdu_func.sdc constraints/tdu_shift.sdc $(FLOW_BUILD)/6_final.hash,\
+	  cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/tdu.gds && \
+	  for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done && \
+	  for mode in $(VIEW_MODES); do VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done))
+
+# The views read back as the SoC reads them, in a fresh session for each
+# corner and mode. It reads VIEWS_DIR as it stands, so a delivered folder
+# can be checked, and fails on a missing file or a failed read.
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)-check
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    log=$(VIEWS_CHECK_DIR)/$${corner}_$$mode.log; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/read_views.tcl > $$log 2>&1 \
+	      || { tail -n 20 $$log; echo "views-check: $$corner $$mode failed, log in $$log"; exit 1; }; \
+	    grep "^views:" $$log; \
+	  done; \
+	done
 
 # runs/route.png, the routed design
 .PHONY: route-image
