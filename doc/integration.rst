@@ -1,60 +1,243 @@
 Cannonball-TDU integration notes
 ================================
 
-``tdu`` is delivered as a flat hard macro with its GDS, LEF abstract, Liberty
-timing views for the slow, typical and fast corners, the final netlist, SPEF
-and the SDC of each mode. This note gives what the SoC needs to place it,
-feed it and time it. The ports and their behaviour are in the Cannonball-TDU
-interface manual.
+``tdu`` is a flat hard macro in IHP SG13G2 with one clock ``clk`` at
+103 MHz, eight 1024x64 SRAMs and two timing modes, ``func`` and ``shift``.
+The SoC places it as a block, feeds it from its own TopMetal2 grid and times
+it with the Liberty models or with the netlist and SPEF. What the ports do is
+given in the Cannonball-TDU interface manual.
 
-Outline and pins
-----------------
+Every figure below names the run it comes from. The layout is route-s6b,
+and its whole sign-off run is signoff-s6b. That run ended SIGNOFF OPEN
+because setup misses by 0.204 ns at the slow corner in the functional mode,
+on six internal endpoints of the stage-5 deviation update. Hold is met at
+every corner, and 28 other checks passed.
 
-The die is 2858.88 by 1927.80 um with the SRAM strips against the north
-edge. The pins sit on Metal2 and Metal3 by edge:
+Outline
+-------
 
-========= ========================================================
-Edge      Pins
-========= ========================================================
-West      ``clk`` at the southwest corner, ``rst_n`` and ``pix_*`` in the south band
-East      ``tag_*``, low on the edge
-North     ``det_*``, in the span between the SRAM strips
-South     ``scan_en``, ``scan_in``, ``scan_out``
-========= ========================================================
+The outline was frozen with the RTL at commit f065c25. Coordinates are in um
+from the lower left corner of the die. Each SRAM strip holds four SRAMs against the north edge of the core,
+flush with its west or east edge.
+
+===================== ================================================ =========
+Figure                Value                                            Run
+===================== ================================================ =========
+Die                   2857.44 x 1924.02 um (5,497,772 um2)             route-s6b
+Core                  2806.56 x 1871.10 um from (25.44, 26.46) um      route-s6b
+West SRAM strip       x from 25.44 to 809.92 um, y from 331.72 to      route-s6b
+                      1897.56 um
+East SRAM strip       x from 2047.52 to 2832.00 um, y from 331.72 to   route-s6b
+                      1897.56 um
+===================== ================================================ =========
+
+The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline, so
+SoC signals can cross the block only on TopMetal2.
+
+Pins
+----
+
+The signal pins sit on Metal3 on the west and east edges and on Metal2 on
+the north and south edges. The table is generated from the LEF abstract.
+
+.. include:: integration_pins.rst
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
-``VSS``), one pair every 75.6 um. Nothing is drawn on TopMetal2, which is
-left to the SoC grid. The block is analysed with horizontal TopMetal2 straps
-every 100 um, starting at y = 50 um, joined to every TopMetal1 strap that they
-cross. A different SoC pitch changes the feed points and the drop, so the
-drop analysis must be run again with it. The static drop limit of 3% of
-1.08 V is the block's whole budget; the SoC's own drop comes on top.
+The supply pins are the vertical TopMetal1 straps of ``VDD`` and ``VSS``,
+which alternate 37.8 um apart. Inside, they connect down to the Metal1
+rails of the rows and to horizontal Metal5 straps, and the Metal5 straps
+over each SRAM join its Metal4 supply pins. Nothing is drawn on TopMetal2.
 
-Clock and reset
----------------
+===== ========= ====== ========== ============= ============ ========== ====================
+Net   Layer     Straps Width (um) First x (um)  Last x (um)  Pitch (um) y (um)
+===== ========= ====== ========== ============= ============ ========== ====================
+VDD   TopMetal1 37     2.2        82.14         2803.74      75.6       26.24 to 1898.19
+VSS   TopMetal1 37     2.2        44.34         2765.94      75.6       25.83 to 1897.78
+===== ========= ====== ========== ============= ============ ========== ====================
 
-``clk`` is one 103 MHz clock from the SoC clock root, driven by a buffer of at
-least ``sg13g2_buf_8`` strength. The block's insertion delay is held to at
-most 2.7 ns and its skew to 0.6 ns at the slow corner to match its
-neighbours. ``rst_n`` is asynchronous in assertion, is synchronized inside
-and must be held low for at least four clock cycles.
+The x positions are strap centres, from the LEF abstract of route-s6b.
+
+The drop analysis of signoff-s6b assumed horizontal TopMetal2 straps every
+100 um from y = 50 um to y = 1850 um, feeding every TopMetal1 strap that
+they cross. That gives 19 feed points on each strap and 703 on each net.
+``make power-sources`` writes these points from the power grid. A SoC grid
+with another pitch or offset, or with fewer crossings on each net, changes
+the feed points, and the drop must then be analysed again with them.
+
+=================================== ========================= ===========
+Figure                              Value                     Run
+=================================== ========================= ===========
+Power, workload at the slow corner  19.2 mW                   signoff-s6b
+Static drop, worse rail             0.127% (1.38 mV)          signoff-s6b
+Static drop limit                   3% of 1.08 V (32.4 mV)
+=================================== ========================= ===========
+
+The 3% limit is the block's whole budget. The drop in the SoC grid comes on
+top of it.
+
+Clock
+-----
+
+``clk`` comes from the SoC clock root and must be driven by a buffer of at
+least ``sg13g2_buf_8`` strength, which is the driver the SDC assumes. Inside,
+an ``sg13g2_buf_16`` at the pin drives the block's own tree down to 5,148
+register and 8 SRAM clock pins. The clock gates open while ``scan_en`` is 1.
+
+================================================ ========= ====== ===========
+Figure                                           Value     Limit  Run
+================================================ ========= ====== ===========
+Insertion delay, slow corner, extracted at +12%  2.022 ns  2.7 ns route-s6b
+Skew, slow corner, extracted at +12%             0.475 ns  0.6 ns route-s6b
+Mean arrival at the registers, slow corner       1.70 ns          signoff-s6b
+Mean arrival at the registers, typical corner    1.10 ns          signoff-s6b
+Mean arrival at the registers, fast corner       0.75 ns          signoff-s6b
+Clock-pin slew, typical corner                   119 ps    150 ps signoff-s6b
+================================================ ========= ====== ===========
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous in assertion. It clears every
+control register at once, and ``tdu_reset_sync`` releases the internal reset
+at the second rising edge of ``clk`` after ``rst_n`` rises. ``rst_n`` must be
+held low for at least four cycles of ``clk`` (38.8 ns at 103 MHz), which
+covers the two synchronizer stages with one edge of margin. The SDC bounds
+the wire from the pin to the synchronizer at one period and gives it no hold
+check. ``rst_n`` is ignored while ``scan_en`` is 1.
 
 Timing budgets
 --------------
 
-The SDC of the functional mode gives the budgets outside the block, counted
-from the mean clock arrival at its registers: 3.9 ns on ``pix_*``, 4.4 ns on
-``tag_*`` and 5.3 ns each way on ``det_*``. The scan ports have 2.4 ns in the
-functional mode and 10 ns in the 25 MHz shift mode. Inputs are taken as
-driven by ``sg13g2_buf_4`` and outputs as loaded with 10 fF.
+Both modes use the same clock definition apart from the period.
 
-Test
-----
+====== ================== =========== ===========
+Mode   Period             ``scan_en`` Purpose
+====== ================== =========== ===========
+func   9.708 ns (103 MHz) held at 0   operation
+shift  40 ns (25 MHz)     held at 1   scan shift
+====== ================== =========== ===========
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with
-``scan_en`` at 1. While shifting, the SRAMs are neither read nor written and
-``rst_n`` is ignored. The SRAM BIST ports are tied inactive inside the block
-and are not brought out.
+In both, setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns, with
+derates of 5% early and late on cells and nets. Inputs are taken as driven
+by ``sg13g2_buf_4``, ``clk`` by ``sg13g2_buf_8``, and outputs as loaded with
+10 fF.
+
+The budgets below are the time left to the SoC outside the block, counted
+from the mean clock arrival at the block's registers. For an input, the max
+value is the latest time after that clock edge at which the data may reach
+the pin, and the min value of 0 means the data must hold until that edge.
+For an output, the max value is the time the SoC may take from the pin to
+its capturing register, and the min value is its hold requirement. In the
+hand-off SDC every port delay names, as its reference pin, the register
+clock pin nearest the mean, so the budgets follow the tree at each corner.
+
+=========================== ===== ============ ============
+Ports                       Dir   func (ns)    shift (ns)
+                                  min, max     min, max
+=========================== ===== ============ ============
+``pix_*``                   in    0.0, 3.9     0.0, 3.9
+``tag_*``                   out   0.0, 4.4     0.0, 4.4
+``det_ready``               in    0.0, 5.3     0.0, 5.3
+``det_valid``, ``det_data`` out   0.0, 5.3     0.0, 5.3
+``scan_en``                 in    0.0, 2.4     held at 1
+``scan_in``                 in    0.0, 2.4     0.0, 10.0
+``scan_out``                out   0.0, 2.4     0.0, 10.0
+``rst_n``                   in    none, 9.708  none, 9.708
+=========================== ===== ============ ============
+
+The ``rst_n`` row is the bound on the reset wire described under Reset.
+The scan ports are quiet in the functional mode, and a quarter of the period
+is left to the test controller on each side. The functional ports keep their
+budgets while shifting.
+
+Worst slacks of signoff-s6b on these constraints:
+
+====== =========== =========== =========== ===========
+Corner Setup, func Hold, func  Setup,      Hold, shift
+                               shift
+====== =========== =========== =========== ===========
+slow   -0.204 ns   +0.139 ns   +9.437 ns   +0.140 ns
+typ    +2.557 ns   +0.095 ns   +9.547 ns   +0.095 ns
+fast   +3.124 ns   +0.044 ns   +9.609 ns   +0.044 ns
+====== =========== =========== =========== ===========
+
+The Liberty models hold the port arcs only, so the internal setup miss does
+not appear in them. They were written without the SDC's driving cells, so
+the SoC times its own driver into each input.
+
+Scan test
+---------
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` is
+1, in the shift mode. While shifting, the SRAMs are neither read nor
+written, ``rst_n`` is ignored and the internal reset is held released. The
+chains are stitched at placement in eight slices from west to east, so both
+ends of each chain lie near the scan pins on the south edge. Chain 0 begins
+at the reset synchronizer's first stage. The SRAM BIST ports are tied
+inactive inside the block and are not brought out.
+
+===== ============== =============== ==========
+Chain Input          Output          Flip-flops
+===== ============== =============== ==========
+0     ``scan_in[0]`` ``scan_out[0]`` 644
+1     ``scan_in[1]`` ``scan_out[1]`` 644
+2     ``scan_in[2]`` ``scan_out[2]`` 644
+3     ``scan_in[3]`` ``scan_out[3]`` 644
+4     ``scan_in[4]`` ``scan_out[4]`` 644
+5     ``scan_in[5]`` ``scan_out[5]`` 644
+6     ``scan_in[6]`` ``scan_out[6]`` 644
+7     ``scan_in[7]`` ``scan_out[7]`` 640
+===== ============== =============== ==========
+
+The lengths are those of place-s6b, the placement under route-s6b, 5,148
+flip-flops in all. Every chain shifts through exactly its length with
+``rst_n`` low and high (place-s6b, ``make check-scan-shift``).
+
+Left to the chip
+----------------
+
+- Metal fill. The block holds filler cells only and no metal fill, and the
+  metal density rules were not checked in signoff-s6b.
+- The SRAM layouts. The kit's DRC deck treated the SRAMs as black boxes in
+  signoff-s6b.
+- The whole TopMetal2 layer, with the supply grid described under Power.
+- The drop in the SoC grid, on top of the block's own.
+
+Hand-off files
+--------------
+
+``make views`` writes the hand-off files into ``build/views`` (``VIEWS_DIR``
+selects another folder), and ``make views-check`` reads them back in a fresh
+session for each corner and mode and fails on a missing file or a failed
+read. The views of route-s6b pass this check (run views-s6b), with the
+slacks of signoff-s6b to within 2 ps.
+
+========================== =============================================================
+File                       Contents
+========================== =============================================================
+``tdu.gds``                layout, with the kit's cells and SRAMs merged in
+``tdu.lef``                abstract with pins, supply straps and obstructions
+``tdu.v``                  final netlist without filler cells
+``tdu_slow.lib``           timing model, library ``tdu_slow``, cell ``tdu``
+``tdu_typ.lib``            timing model, library ``tdu_typ``, cell ``tdu``
+``tdu_fast.lib``           timing model, library ``tdu_fast``, cell ``tdu``
+``tdu_slow.spef``          parasitics, capacitance at 112% of the extraction
+``tdu_typ.spef``           parasitics as extracted
+``tdu_fast.spef``          parasitics, capacitance at 88% of the extraction
+``tdu_func.sdc``           constraints of the functional mode
+``tdu_shift.sdc``          constraints of the shift mode
+========================== =============================================================
+
+The capacitance scale of each SPEF is carried in its ``*C_UNIT`` header
+(1.12 PF and 0.88 PF), so a reader that ignores that header times every
+corner at nominal capacitance. The corners are those of the kit:
+
+====== =================================== =====================
+Corner Cells                               SRAM
+====== =================================== =====================
+slow   ``sg13g2_stdcell_slow_1p08V_125C``  ``slow_1p08V_125C``
+typ    ``sg13g2_stdcell_typ_1p20V_25C``    ``typ_1p20V_25C``
+fast   ``sg13g2_stdcell_fast_1p32V_m40C``  ``fast_1p32V_m55C``
+====== =================================== =====================
