@@ -55,10 +55,12 @@ detailed_placement
 
 # geometric clusters
 # Pins are split at the median of the wider side of their box until every
-# group holds at most size pins.
-proc split_groups {pins size} {
+# group holds at most size pins. A group whose box is still wider than span
+# is cut at the middle of that side, so that a lone far pin leaves its
+# neighbours rather than taking half of them along.
+proc split_groups {pins size {span 1e9}} {
     set count [llength $pins]
-    if {$count <= $size} {
+    if {$count <= 1} {
         return [list $pins]
     }
     set placed {}
@@ -69,37 +71,83 @@ proc split_groups {pins size} {
     set ys [lmap entry $placed {lindex $entry 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set placed [lsort -real -index [expr {$width >= $height ? 0 : 1}] $placed]
+    if {$count <= $size && max($width, $height) <= $span} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set placed [lsort -real -index $axis $placed]
     set pins [lmap entry $placed {lindex $entry 2}]
-    set groups [expr {($count + $size - 1) / $size}]
-    set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-    return [concat [split_groups [lrange $pins 0 $first-1] $size] \
-        [split_groups [lrange $pins $first end] $size]]
+    if {$count <= $size} {
+        set middle [expr {([lindex $placed 0 $axis] + [lindex $placed end $axis]) / 2}]
+        set first 0
+        while {[lindex $placed $first $axis] <= $middle} {
+            incr first
+        }
+    } else {
+        set groups [expr {($count + $size - 1) / $size}]
+        set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+    }
+    return [concat [split_groups [lrange $pins 0 $first-1] $size $span] \
+        [split_groups [lrange $pins $first end] $size $span]]
 }
 
+# leaf strength
+# The load is the pins' own capacitance and a wire as long as the half
+# perimeter of their box, at the platform's 0.145 fF/um for clock wires.
+# Under 25 fF a buf_4 is used, whose delay there is close to that of a
+# buf_8 on a full leaf.
+proc leaf_cell {pins} {
+    global pin_loads
+    set load 0.0
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+        if {![info exists pin_loads($key)]} {
+            set pin_loads($key) [get_property [lindex [get_lib_pins $key] 0] capacitance]
+        }
+        set load [expr {$load + $pin_loads($key)}]
+        lassign [pin_xy $pin] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set wire [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set load [expr {$load + 1.448e-4 * $wire}]
+    return [expr {$load < 0.025 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+}
+
+# Buffers and nets are numbered from one counter, so a net given the
+# buffer's own name would later share it with another buffer. Each net takes
+# the suffix _net for that reason.
 proc drive {pins cell name {location {}}} {
     if {![llength $location]} {
         set location [centroid $pins]
     }
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-        -buffer_name $name -net_name $name]
+        -buffer_name $name -net_name ${name}_net]
     return [get_pins -of_objects $buffer -filter "direction == input"]
 }
 
 # trees below the clock gates
 # Each gate drives one buffer beside it, because the gate is a weak cell.
-# That buffer drives leaf buffers of eight registers each, through one more
-# level for gates of more than 64 registers. A gate of one load (an SRAM)
-# drives it directly.
+# That buffer drives leaf buffers of at most eight registers within 200 um
+# of each other, through one more level for gates of more than 64
+# registers. A gate of one load (an SRAM) drives it directly.
+set leaf_span 200.0
 foreach net $gate_nets {
     set pins [load_pins $net]
     if {[llength $pins] < 2} continue
     set gate [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     set gate_loads([get_full_name $gate]) [llength $pins]
-    set cell sg13g2_buf_8
-    while {[llength $pins] > 8} {
-        set pins [lmap group [split_groups $pins 8] {drive $group $cell clock_gate_tree}]
+    set groups [split_groups $pins 8 $leaf_span]
+    set cell [leaf_cell $pins]
+    if {[llength $groups] > 1} {
+        set pins [lmap group $groups {drive $group [leaf_cell $group] clock_gate_tree}]
         set cell sg13g2_buf_16
+    }
+    while {[llength $pins] > 8} {
+        set pins [lmap group [split_groups $pins 8] {drive $group sg13g2_buf_16 clock_gate_tree}]
     }
     drive $pins $cell clock_gate_tree [pin_xy [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
 }
@@ -107,12 +155,13 @@ foreach net $gate_nets {
 # branches
 # Gates of more than 32 registers hang on a branch, because they have two
 # or three levels below them, and the other gates and the leaf buffers of
-# free registers on a tap below a branch. A branch is placed half way
-# between its driver and the centre of its loads, so that loads on the
-# driver's side are not reached through a detour. The input pins of the
-# branches are returned, at most eight.
+# free registers on a tap below a branch. A tap spans at most twice a
+# leaf, because taps in the sparse west half otherwise carry over 1 mm of
+# wire. A branch is placed half way between its driver and the centre of
+# its loads, so that loads on the driver's side are not reached through a
+# detour. The input pins of the branches are returned, at most eight.
 proc branches {pins driver_x driver_y} {
-    global gate_loads
+    global gate_loads leaf_span
     set large_gates {}
     set tap_loads {}
     set register_pins {}
@@ -127,13 +176,13 @@ proc branches {pins driver_x driver_y} {
             lappend tap_loads $pin
         }
     }
-    foreach group [split_groups $register_pins 8] {
+    foreach group [split_groups $register_pins 8 $leaf_span] {
         if {[llength $group]} {
-            lappend tap_loads [drive $group sg13g2_buf_8 clock_leaf]
+            lappend tap_loads [drive $group [leaf_cell $group] clock_leaf]
         }
     }
     set branch_loads $large_gates
-    foreach group [split_groups $tap_loads 8] {
+    foreach group [split_groups $tap_loads 8 [expr {2 * $leaf_span}]] {
         lappend branch_loads [drive $group sg13g2_buf_16 clock_tap]
     }
     set size [expr {([llength $branch_loads] + 7) / 8}]
@@ -245,6 +294,8 @@ detailed_placement
 # gets a chain of its own beside it. The target is 0.15 ns below the latest
 # sink of the first pass and stays fixed over the passes, because chains
 # that aim at the latest sink overshoot it and raise the insertion delay.
+# Each buffer of a chain is inserted next to the sinks, so the last one
+# drives them and is sized as a leaf.
 set_propagated_clock [all_clocks]
 set stage_delay 0.13
 proc sink_arrival {pin} {
@@ -270,7 +321,6 @@ proc branch_latest {pin} {
     return $latest
 }
 
-set chain 0
 for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
     array unset latest_below
@@ -304,10 +354,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             set stages [lindex $group 0]
             set pins [lsort -unique [lmap {count pin} $group {set pin}]]
             set location [centroid $pins]
-            for {set stage 0} {$stage < $stages} {incr stage} {
-                incr chain
-                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
-                    -buffer_name clock_delay_$chain -net_name clock_delay_$chain
+            for {set stage 1} {$stage <= $stages} {incr stage} {
+                set cell [expr {$stage == $stages ? [leaf_cell $pins] : "sg13g2_buf_4"}]
+                insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                    -buffer_name clock_delay -net_name clock_delay_net
                 incr inserted
             }
         }

@@ -23,26 +23,22 @@ proc read_extracted {stage} {
     read_spef -corner slow $build/$stage.slow.spef
     read_spef -corner fast $build/$stage.fast.spef
 }
+
 # names
-# The tree stage names some buffers after the net that they drive, and a
-# SPEF node of such a net reads as a pin of the buffer, so those nets lose
-# their parasitics. They take a suffix before extraction.
+# A net named like an instance loses its parasitics, because a SPEF node of
+# it reads as a pin of the instance, and it stops every tool that reads the
+# netlist, so the stage stops on one.
 set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-    set net [$block findNet [$inst getName]]
-    if {$net eq "NULL"} continue
-    if {[$block findNet "[$net getName]_net"] ne "NULL"} {
-        error "cannot rename [$net getName]: [$net getName]_net exists"
-    }
-    $net rename "[$net getName]_net"
-    incr renamed
+set shared [lmap inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] eq "NULL"} continue
+    $inst getName
+}]
+if {[llength $shared]} {
+    error "[llength $shared] nets have the name of an instance, the first [lindex $shared 0]"
 }
-puts "$renamed nets renamed apart from instances"
-write_db $build/5_3_named.odb
 
 estimate_parasitics -placement
-read_extracted 5_3_named
+read_extracted 5_route
 stage_summary "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

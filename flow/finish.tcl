@@ -7,22 +7,16 @@ set ::clock_tree_built 1
 read_constraints constraints/tdu_func.sdc
 
 # names
-# Verilog keeps nets and instances in one name space, and the tree stage
-# names some buffers after the net that they drive (758 on route-s6b), which
-# stops any tool that reads the netlist. The ECO stage renames them ahead of
-# its extraction, so this finds none unless that stage is left out.
+# Verilog keeps nets and instances in one name space, so a net named like
+# an instance stops every tool that reads the netlist.
 set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-    set net [$block findNet [$inst getName]]
-    if {$net eq "NULL"} continue
-    if {[$block findNet "[$net getName]_net"] ne "NULL"} {
-        error "cannot rename [$net getName]: [$net getName]_net exists"
-    }
-    $net rename "[$net getName]_net"
-    incr renamed
+set shared [lmap inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] eq "NULL"} continue
+    $inst getName
+}]
+if {[llength $shared]} {
+    error "[llength $shared] nets have the name of an instance, the first [lindex $shared 0]"
 }
-puts "$renamed nets renamed apart from instances"
 
 # fill
 # Plain fill cells only, since the kit's decap cells break M1.b.
