@@ -13,8 +13,7 @@ buffer_ports -inputs -outputs
 # wire at a cost of 2 ns; repair keeps the slew of data nets under 0.75 ns.
 set_max_transition 0.75 [current_design]
 repair_design
-repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+source flow/ties.tcl
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 
