@@ -64,9 +64,11 @@ foreach net [$block getNets] {
 # Changed nets are timed on placement estimates, which fall short of the
 # routed wires, so slew and load are repaired with some margin. Repair runs
 # ahead of the incremental route, since inside it the resizer times on the
-# global routes and stops on the nets it has just split (GRT-0703).
+# global routes and stops on the nets it has just split (GRT-0703). The
+# setup margin covers the 0.25 ns that route-s6b's repaired paths lost once
+# their changed nets were routed.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -max_passes 50
+repair_timing -setup -setup_margin 0.3 -max_passes 50
 
 # Setup repair removes buffers, some of them on the SRAM pins, so the
 # electrical limits are repaired once more ahead of hold.
