@@ -96,7 +96,7 @@ global-place: pdn
 	  $(OPENROAD) flow/place.tcl)
 
 place: global-place
-	$(call stage,3_2_place,flow/setup.tcl flow/repair.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_1_global_place.hash,\
+	$(call stage,3_2_place,flow/setup.tcl flow/repair.tcl flow/ties.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_1_global_place.hash,\
 	  $(OPENROAD) flow/repair.tcl)
 
 report: place
@@ -173,11 +173,17 @@ ci-flow:
 include flow/back.mk
 include scripts/checks.mk
 
-# every stage from the sources, the hand-off views, the whole sign-off run
-# and the project's own checks; it takes hours, so it is not part of CI
+# every stage from the sources, the hand-off views read back, the whole
+# sign-off run with its figures recorded, and the project's own checks
+# beside it; it takes hours, so it is not part of CI
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff: views
 	status=0; \
-	signoff run signoff/tdu.toml -D build=$(FLOW_BUILD) --out build/signoff/full || status=1; \
-	$(MAKE) -k own-checks own-faults ROUTED_SPEF=build/views/tdu_slow.spef LATENCY_NETLIST=build/views/tdu.v || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) -k own-checks own-faults ROUTED_SPEF=$(VIEWS_DIR)/tdu_slow.spef LATENCY_NETLIST=$(VIEWS_DIR)/tdu.v \
+	  > build/own-checks.log 2>&1 & own=$$!; \
+	signoff run signoff/tdu.toml -D build=$(FLOW_BUILD) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || status=1; \
+	cat build/own-checks.log; \
 	exit $$status

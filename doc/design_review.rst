@@ -64,9 +64,14 @@ First review
      - Five restoring steps in one stage (8.5 ns against 8.25 ns) and an
        8.1 ns update chain at stage 5, while range kept 2 ns, broke the
        1.5 ns stage balance.
-     - Divider over stages 2 to 4 (4, 3 and 3 bits), range at stage 5, the
-       difference and its magnitude at stage 4.
-     - placed timing per stage group, then the routed balance check
+     - Divider over stages 2 to 4 (4, 3 and 3 bits), range at stage 5. The
+       background's stage 4 only registers the bank-selected word, since the
+       read word crosses the die, so the whole update chain is at stage 5
+       again. There the deviation is updated for both signs of the
+       difference and the sign selects the result, which takes the compare
+       out of the chain.
+     - the stage-balance check and sign-off's setup on the routed layout of
+       the release run, release-1.0
    * - R7
      - serious
      - An SRAM clock on a gated leaf saw no access edge, and on a free leaf
