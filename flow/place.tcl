@@ -8,6 +8,8 @@ read_constraints constraints/tdu_func.sdc
 # Not timing-driven: with scan flops in, it fails on this kit.
 global_placement -density 0.60
 
+# clones before stitching, so that every clone goes onto a chain
+source flow/clone.tcl
 source flow/stitch.tcl
 check_constrained
 check_macros
