@@ -92,17 +92,22 @@ pdn: scan
 # placement
 .PHONY: global-place place report image
 global-place: pdn
-	$(call stage,3_1_global_place,flow/setup.tcl flow/place.tcl flow/stitch.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/2_3_pdn.hash,\
+	$(call stage,3_1_global_place,flow/setup.tcl flow/place.tcl flow/clone.tcl flow/stitch.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/2_3_pdn.hash,\
 	  $(OPENROAD) flow/place.tcl)
 
 place: global-place
-	$(call stage,3_2_place,flow/setup.tcl flow/repair.tcl flow/ties.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_1_global_place.hash,\
-	  $(OPENROAD) flow/repair.tcl)
+	$(call stage,3_2_place,flow/setup.tcl flow/repair.tcl flow/ties.tcl flow/clone_slack.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_1_global_place.hash,\
+	  $(OPENROAD) flow/repair.tcl && $(OPENROAD) flow/clone_slack.tcl)
 
 report: place
 	$(call stage,3_3_report,flow/setup.tcl flow/report_groups.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_2_place.hash,\
 	  $(OPENROAD) flow/report_groups.tcl)
 	@sed -n '/^setup,/,$$p' $(FLOW_BUILD)/3_3_report.log
+
+# runs/clones.rst, the registers cloned from placed timing
+.PHONY: clone-table
+clone-table: place
+	python3 scripts/clone_table.py $(FLOW_BUILD)/clones.csv --repaired $(FLOW_BUILD)/clones_repair.csv --output runs/clones.rst
 
 image: place
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
