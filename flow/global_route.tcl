@@ -33,9 +33,15 @@ puts "trunk: $trunk clock nets with double width and spacing"
 # Metal2 and Metal3 carry the pin access and the dense local wiring, so the
 # router sees less of them. At 0.65 and 0.5 the centre still overflowed
 # after 45 rounds (19 minutes); 0.45 and 0.35 cleared in about 60 (11).
+# With the cloned registers and the split clock leaves, the mouth of the
+# channel between the east SRAMs 6 and 7 overflowed on Metal3 and Metal5
+# at 0.35 and 0.15 after 40 rounds; Metal3 at 0.30 and Metal5 in full
+# cleared in 19 rounds (1 min 49 s).
 set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.15
 
 global_route -congestion_iterations 100 -congestion_report_file $build/5_1_congestion.rpt -verbose
 write_db $build/5_1_grt.odb

@@ -19,8 +19,10 @@ stage_summary "global route"
 # an incremental route, repair had not ended its first pass after 5 minutes.
 repair_design
 set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.15
 
 # Legalising after the first round moves some cells far (355 um) and the
 # SRAM address hold comes back, so a second round follows. The setup margin

@@ -36,9 +36,13 @@ proc design_settings {} {
 
     source $platform/setRC.tcl
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+    corner_capacitance
+}
 
-    # Sign-off extracts 12% more capacitance at the slow corner and 12% less
-    # at the fast one, so the platform's estimates are scaled the same.
+# Sign-off extracts 12% more capacitance at the slow corner and 12% less at
+# the fast one, so the platform's estimates are scaled the same.
+proc corner_capacitance {} {
+    global platform
     set channel [open $platform/setRC.tcl]
     set lines [split [read $channel] "\n"]
     close $channel

@@ -154,7 +154,18 @@ foreach {master_name pin_name kind} {sg13g2_tielo L_LO low sg13g2_tiehi L_HI hig
     }
 
     # one tie per cluster, at the centroid of its loads
-    set clusters [tie_clusters $loads]
+    # SRAM pins keep a tie each, so that no tie wire runs along the pin
+    # rows, which are the most crowded wiring of the channels.
+    set cell_loads {}
+    set clusters {}
+    foreach load $loads {
+        if {[[[[lindex $load 0] getInst] getMaster] isBlock]} {
+            lappend clusters [list $load]
+        } else {
+            lappend cell_loads $load
+        }
+    }
+    set clusters [concat $clusters [tie_clusters $cell_loads]]
     set index 0
     foreach cluster $clusters {
         while {[$block findInst tie_$kind$index] ne "NULL" || [$block findNet tie_${kind}_net$index] ne "NULL"} {
