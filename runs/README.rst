@@ -211,3 +211,63 @@ figure.
      - -
      - -
      - freeze.rst
+   * - views-s6b
+     - 218a704
+     - hand-off views of route-s6b, read back per corner and mode
+     - -0.204
+     - -
+     - 0.043
+     - -
+     - -
+     - -
+     - views.rst
+   * - place-n
+     - 93ead14
+     - placement, new deviation update, corner capacitance
+     - -0.037
+     - -0.076
+     - -
+     - -
+     - -
+     - -
+     - closure.rst
+   * - flow-n
+     - 2f36685
+     - global route stopped at round 48, overflow at the east channel mouth
+     - -0.012 after the tree
+     - -
+     - 0.086 fast
+     - 54 in a probe
+     - -
+     - -
+     - closure.rst
+   * - flow-c2
+     - 8f50b31
+     - placement with clones and shared ties; global route stopped at round 41
+     - -0.043
+     - -0.545
+     - 0.092 fast after the tree
+     - not cleared
+     - -
+     - -
+     - closure.rst
+   * - flow-v2
+     - 8f50b31, repair on stock estimates
+     - global route stopped at round 36
+     - -0.059
+     - -0.650
+     - 0.091 fast after the tree
+     - 34 in a probe
+     - -
+     - -
+     - closure.rst
+   * - exp-grt-B
+     - d738929 settings on flow-v2's tree
+     - global route, Metal3 0.30, Metal5 0, then repair on the global routes
+     - -0.037
+     - -0.129
+     - 0.098 fast
+     - 0
+     - -
+     - -
+     - closure.rst
