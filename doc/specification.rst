@@ -94,11 +94,28 @@ Every difference, the multiply, the compare and the shifts are at stage 5,
 where the magnitude less the deviation is formed for both signs of the
 difference side by side and then selected.
 
+Stage balance and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The ratio, range and background stage groups (the registers of ``tdu_ratio``,
 ``tdu_range`` and ``tdu_background``, bank capture registers and SRAM input
 pins included) must end within 1.5 ns of worst setup slack of each other after
 routing. A stage with far more slack than the others gives up a register
-rather than keep it idle.
+rather than keep it idle. The latency from the input register to the tagged
+output must be exactly 10 cycles on the RTL and on the final netlist.
+
+The figures below were measured on route-s6b, the routed layout of the frozen
+RTL. The balance is the worst setup slack of each group at the slow corner on
+extracted parasitics.
+
+=================================== ========================================= =========
+Figure                              Value                                     Run
+=================================== ========================================= =========
+Stage balance, spread               0.842 ns (ratio +0.618, range +0.638,     route-s6b
+                                    background -0.204 ns)
+Latency, input register to tagged   10 cycles on the final netlist            route-s6b
+output
+=================================== ========================================= =========
 
 SRAM paths
 ~~~~~~~~~~
@@ -190,17 +207,84 @@ Clocking
 --------
 
 ``clk`` enters on the west edge at the southwest corner from the SoC's clock
-root. A trunk runs from the root buffer along the south band and north to the
-centroid of the sinks, on Metal5 and TopMetal1 at double width and spacing,
-and feeds four quadrant taps. Below the taps the tree builder clusters at most
-8 sinks a buffer, which is the Liberty fanout limit. SRAM clock pins are
-balanced with their capture registers. The limits are 2.7 ns of insertion
-delay and 0.6 ns of skew over every register and SRAM clock pin at the slow
-corner, to match the neighbouring blocks; the plan is 2.3 ns and 0.4 ns.
+root. The tree is built by the flow's own clock-tree stage after placement
+repair, one level at a time with ``insert_buffer``, and the stock tree builder
+is not used. From the pin down it has these levels:
+
+============= ==================== ==========================================================
+Level         Cell                 Placement and loads
+============= ==================== ==========================================================
+Root          ``sg13g2_buf_16``    At the ``clk`` pin, (26, 30) um
+Trunk         ``sg13g2_buf_16``    East along the south band and then north to the centroid
+                                   of the loads of ``clk``, a buffer every 800 um at most
+Spur          ``sg13g2_buf_16``    Beside a trunk buffer, for the loads that are reached
+                                   sooner from that trunk point, with repeaters every 800 um
+                                   out to its branches
+Branch        ``sg13g2_buf_16``    At most eight at a trunk point, each half way between its
+                                   driver and the centre of its loads
+Tap           ``sg13g2_buf_16``    At most eight loads within 400 um (leaves of ungated
+                                   registers, SRAM clock gates and the gates of up to 32
+                                   registers)
+Gate buffer   ``sg13g2_buf_16``    Beside the output of each clock gate of two or more
+              or a leaf cell       registers, with one more level of ``sg13g2_buf_16`` for
+                                   gates of more than 64 registers
+Leaf          ``sg13g2_buf_4``     At most eight sinks within 200 um
+              or ``sg13g2_buf_8``
+============= ==================== ==========================================================
 
 Clock gates (``sg13g2_slgcp_1`` in ``tdu_clock_gate``) sit one per register
 group: a stage of a lane, a bank capture register, an SRAM clock, a slot, a
-queue entry and the configuration. Their test enable is ``scan_en``.
+queue entry and the configuration. Their test enable is ``scan_en``. A gate
+of more than 32 registers hangs directly on a branch, because two or three
+levels lie below it, and a gate that clocks one SRAM drives its ``A_CLK`` pin
+directly. Before the tree is built, every clock gate is moved to the centre
+of its loads, because the placer leaves many gates near their enable logic,
+up to 500 um from the registers that they clock.
+
+A load of ``clk`` hangs on the centre of the trunk unless the way to it from
+an earlier trunk point is shorter by more than 600 um. The loads of the west
+half are therefore reached along the south band through a spur, rather than
+through the centre and back. Sinks are grouped by location, at the median of
+the wider side of their box, until a group holds at most eight sinks and
+spans at most 200 um. A leaf is an ``sg13g2_buf_4`` when its load (the pin
+capacitance and a wire as long as the half perimeter of its box, at
+0.145 fF/um) is under 25 fF, and an ``sg13g2_buf_8`` otherwise.
+
+The gated and ungated branches, the deep and shallow gates and the spur and
+the centre do not end at the same delay, so the stage balances them in up to
+four passes on placement parasitics. Each subtree that ends early gets a
+chain of ``sg13g2_buf_4`` at the highest net on which all of it is early, one
+buffer for each 0.13 ns, the last one sized as a leaf. The target is 0.15 ns
+below the latest sink of the first pass and is not moved in later passes,
+because chains that aim at the latest sink overshoot it. SRAM clock pins are
+balanced with their capture registers this way. After routing, the ECO stage
+gives each SRAM clock pin that arrives more than 0.45 ns ahead of the latest
+register a buffer beside it.
+
+The trunk nets are routed with double width and spacing on Metal5 and
+TopMetal1, and global routing gives the same rule to every clock net that
+drives only buffers and clock gates. The limits are 2.7 ns of insertion delay
+and 0.6 ns of skew over every register and SRAM clock pin at the slow corner,
+to match the neighbouring blocks. The plan is 2.3 ns and 0.4 ns.
+
+The tree of release-1.0 was checked after the clock-tree stage, on placement
+parasitics at the slow corner, over 5,283 register and 8 SRAM clock pins:
+
+=================================== =============================== ===========
+Figure                              Value                           Run
+=================================== =============================== ===========
+Trunk points (um)                   root (26, 30), (810, 30),       release-1.0
+                                    (1494, 129), centre (1494, 913)
+Loads of ``clk`` by trunk point     297 on the spur at the root,    release-1.0
+                                    2 at (1494, 129), 502 at the
+                                    centre
+Clock buffers                       1,413                           release-1.0
+Clock gates                         140                             release-1.0
+Insertion delay                     2.606 ns                        release-1.0
+Skew                                0.271 ns                        release-1.0
+=================================== =============================== ===========
+
+The figures on extracted wires are kept in the release record of release-1.0.
 
 Reset and DFT
 -------------
@@ -218,6 +302,62 @@ synchronizer's first stage. While ``scan_en`` is 1 the memory enables are held
 low, ``rst_n`` is ignored and the internal reset is held released, so a shift
 neither writes a memory nor clears a chain. The RTL declares the scan ports
 and ties ``scan_out`` low.
+
+Register cloning
+----------------
+
+Registers that drive many loads across the die are cloned from placed timing,
+so that each copy sits near its own loads. The stage runs after global
+placement and before the scan chains are stitched. It times the placed design
+and picks every scan flip-flop that matches one of these rules:
+
+============ ================================================================ ==========
+Kind         Registers                                                        Loads
+============ ================================================================ ==========
+fanout       any, with less than 1.0 ns of worst setup slack on its loads     16 or more
+setting      ``s4_band_start``, ``s4_band_width``, ``s4_scale``,              8 or more
+             ``s4_mean_shift``, ``s4_deviation_shift`` and
+             ``s4_initial_deviation`` in ``tdu_config``
+advance      ``s4_learning`` in ``tdu_config`` and the frame-start flags of   8 or more
+             the input stage and the labeller
+worst path   the ``s4_mean`` bits of each lane, which start the worst placed  8 or more
+             path
+============ ================================================================ ==========
+
+The slack is taken before any buffering, so it is pessimistic for every
+high-fanout net alike. A register is left alone when it is a stage of the
+reset synchronizer, or when it drives an output port, a clock gate or a clock
+or reset pin.
+
+The loads of a picked register are split by location into two to four groups,
+one for every 32 loads. The group nearest the original stays on it, together
+with every load in the logic within three levels of its D input, so that the
+register's own next-state logic never reads a clone. Each other group gets a
+clone placed at the centre of its loads and the driver of D, on the nearest
+place clear of the SRAMs and blockages. A clone is connected to every input
+of its original (D, clock, reset, scan pins and supplies), so the two hold
+the same state in every cycle and the function of the block is unchanged.
+Stitching follows, so every clone is on a scan chain like any other
+flip-flop.
+
+The clone of an instance takes the instance name followed by ``_clone`` and a
+number counted from 1, and its output net is named the same way from the
+original output net (``background.banks[0].memory.selected$_DFF_PN0__clone1``).
+
+=================================== ================================ ===========
+Figure                              Value                            Run
+=================================== ================================ ===========
+Registers cloned                    110 (fanout 67, setting 31,      release-1.0
+                                    advance 2, worst path 10)
+Clones                              135 (97 registers with one,      release-1.0
+                                    one with two, 12 with three)
+Flip-flops on the chains            5,283 (seven chains of 661, one  release-1.0
+                                    of 656)
+=================================== ================================ ===========
+
+Every clone of release-1.0 is listed, with the worst setup slack of its loads
+before and after cloning and after placement repair, in the table "Register
+clones and the worst setup slack of their loads" of the run records.
 
 Floorplan
 ---------
@@ -266,7 +406,7 @@ the clock and repair buffers.
 Outline
 ~~~~~~~
 
-The core is sized for 52% starting utilization, counting every flip-flop as
+The core was sized for 52% starting utilization, counting every flip-flop as
 its scan flip-flop and the macros at their full area, at an aspect ratio of
 about 1.5:1, wider east to west:
 
@@ -275,25 +415,76 @@ about 1.5:1, wider east to west:
 With the plan's estimate of 0.60 mm2 of cells (about 4,000 scan flip-flops of
 69 um2 and 28,000 other cells of 11.5 um2) and 2.112 mm2 of SRAM, the core is
 5.215 mm2, 2797 by 1867 um, and the die with a 25 um margin 2847 by 1917 um.
-That leaves a south band of 1867 - 1566 = 301 um under the strips and a
-centre region of 2797 - 2 * 784.5 = 1228 um between them. The figures from
-the first synthesis are in the table of runs; the outline is fixed at RTL
-freeze.
+
+The outline was fixed at RTL freeze by the same rule applied to the cells of
+the frozen RTL, and it is now set in the flow's settings. The margin is 25 um
+rounded up to the site width across and to the row height up, so the rows
+and tracks line up with the core.
+
+=========================== ===============================================
+Figure                      Value
+=========================== ===============================================
+Core                        2806.56 x 1871.10 um (5,251,354 um2), from
+                            (25.44, 26.46) um
+Die                         2857.44 x 1924.02 um (5,497,772 um2)
+South band under the strips 1871.10 - 1565.84 = 305.26 um
+Centre between the strips   2806.56 - 2 * 784.48 = 1237.60 um
+=========================== ===============================================
+
+The floorplan stage counts the cells in the same way against the frozen core
+and stops when they fill more than 52.5% of it. Its figures for the release
+run are these:
+
+=========================== ====================== ===========
+Figure                      Value                  Run
+=========================== ====================== ===========
+Flip-flops                  5,148                  release-1.0
+Cells, with scan            617,801 um2            release-1.0
+SRAMs                       2,111,569 um2          release-1.0
+Starting utilization        51.97%                 release-1.0
+=========================== ====================== ===========
 
 Power
 -----
 
-Metal1 carries the follow-pin rails of the rows. Metal5 carries horizontal
-straps over the core and over each SRAM, where they join the macro's Metal4
-supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). TopMetal1 carries
-vertical straps, which are the block's supply pins. Nothing is drawn on
-TopMetal2, which belongs to the SoC grid. That grid is taken as horizontal
-TopMetal2 straps every 100 um, and its crossings with the TopMetal1 straps
-are the feed points of the static drop analysis.
+``VDD`` and ``VSS`` are carried on three layers of the core grid and on a
+Metal5 grid over each SRAM. The TopMetal1 straps are the block's supply pins,
+and their positions are given in the Cannonball-TDU integration notes.
+Nothing is drawn on TopMetal2, which belongs to the SoC grid.
 
-The block draws 40 to 60 mW, of which the SRAMs take about 19.4 mW (one read
-and one write a cycle, up to 94 pJ an access at the slow corner). The static
-drop must stay under 3% of 1.08 V (32 mV) at the slow corner on each rail.
+=========== =========== ============ ========== ======================== ===========================
+Grid        Layer       Direction    Width (um) Pitch (um)               Connects to
+=========== =========== ============ ========== ======================== ===========================
+core        Metal1      horizontal   0.44       row height               TopMetal1, as follow-pin
+                                                                         rails of the rows
+core        Metal5      horizontal   1.2        75.6 a net, ``VDD`` and  TopMetal1
+                                                ``VSS`` 37.8 apart
+core        TopMetal1   vertical     2.2        75.6 a net, ``VDD`` and  supply pins of the block
+                                                ``VSS`` 37.8 apart
+SRAM        Metal5      horizontal   2.2        37.8 a net, ``VDD`` and  SRAM Metal4 supply pins,
+                                                ``VSS`` 18.9 apart       TopMetal1
+=========== =========== ============ ========== ======================== ===========================
+
+Each core Metal5 strap lies midway between two rails and is at most 1.4 um
+wide, because the grid generator leaves a rail without its via stack to
+TopMetal1 when a wider strap comes near it. The SRAM grid covers each macro
+and its 5 um halo. The SRAM supply pins ``VDD!`` and ``VDDARRAY!`` join
+``VDD``, and ``VSS!`` joins ``VSS``.
+
+The plan put the block at 40 to 60 mW, of which the SRAMs take about 19.4 mW
+(one read and one write a cycle, up to 94 pJ an access at the slow corner).
+The static drop must stay under 3% of 1.08 V (32.4 mV) at the slow corner on
+each rail. The drop analysis takes the SoC grid as horizontal TopMetal2
+straps every 100 um from y = 50 um to y = 1850 um, and every crossing of
+these straps with a TopMetal1 strap of the block is a feed point. That gives
+19 feed points on each TopMetal1 strap and 703 on each net. A SoC grid with
+other crossings changes the feed points and needs the analysis again.
+
+================================== =================== ===========
+Figure                             Value               Run
+================================== =================== ===========
+Static drop, worse rail            0.127% (1.38 mV)    signoff-s6b
+================================== =================== ===========
 
 Interfaces and timing budgets
 -----------------------------
