@@ -104,10 +104,11 @@ report: place
 	  $(OPENROAD) flow/report_groups.tcl)
 	@sed -n '/^setup,/,$$p' $(FLOW_BUILD)/3_3_report.log
 
-# runs/clones.rst, the registers cloned from placed timing
+# runs/clones.rst, the registers cloned from placed timing, RUN=name
+RUN ?= $(notdir $(FLOW_BUILD))
 .PHONY: clone-table
 clone-table: place
-	python3 scripts/clone_table.py $(FLOW_BUILD)/clones.csv --repaired $(FLOW_BUILD)/clones_repair.csv --output runs/clones.rst
+	python3 scripts/clone_table.py $(FLOW_BUILD)/clones.csv --repaired $(FLOW_BUILD)/clones_repair.csv --run $(RUN) --output runs/clones.rst
 
 image: place
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1

@@ -356,8 +356,8 @@ Flip-flops on the chains            5,283 (seven chains of 661, one  release-1.0
 =================================== ================================ ===========
 
 Every clone of release-1.0 is listed, with the worst setup slack of its loads
-before and after cloning and after placement repair, in the table "Register
-clones and the worst setup slack of their loads" of the run records.
+before and after cloning and after placement repair, in the run record
+"Register clones of run release-1.0".
 
 Floorplan
 ---------
@@ -489,15 +489,15 @@ Static drop, worse rail            0.127% (1.38 mV)    signoff-s6b
 Interfaces and timing budgets
 -----------------------------
 
-=============== ============ ======================================================
-Interface       Edge         Budget at the slow corner
-=============== ============ ======================================================
-``pix_`` inputs west         3.9 ns outside, 5.5 ns to the input register, no logic
-``tag_`` outputs east        4.4 ns outside, 5.0 ns from the output register
-``det_`` port   north        5.3 ns outside each way, 4.1 ns inside, registers only
-``rst_n``       west         asynchronous assertion, release through the synchronizer
-``scan_``       south        scan shift at 25 MHz
-=============== ============ ======================================================
+================ ============ ======================================================
+Interface        Edge         Budget at the slow corner
+================ ============ ======================================================
+``pix_`` inputs  west         3.9 ns outside, 5.5 ns to the input register, no logic
+``tag_`` outputs east         4.4 ns outside, 5.0 ns from the output register
+``det_`` port    north        5.3 ns outside each way, 4.1 ns inside, registers only
+``rst_n``        west         asynchronous assertion, release through the synchronizer
+``scan_``        south        scan shift at 25 MHz
+================ ============ ======================================================
 
 The budgets count from the mean clock arrival at the registers. The only
 timing exceptions in the functional mode are the bound on the reset input and
