@@ -261,9 +261,11 @@ balanced with their capture registers this way. After routing, the ECO stage
 gives each SRAM clock pin that arrives more than 0.45 ns ahead of the latest
 register a buffer beside it.
 
-The trunk nets are routed with double width and spacing on Metal5 and
-TopMetal1, and global routing gives the same rule to every clock net that
-drives only buffers and clock gates. The limits are 2.7 ns of insertion delay
+The global-route stage is meant to give every clock net that drives only
+buffers and clock gates double width and spacing on Metal5 and TopMetal1.
+It picks the nets by their signal type, and the tree stage leaves its nets
+typed as signals, so in route-s6b and release-1.0 the rule was given to no
+net and the whole tree is routed at the default width. The limits are 2.7 ns of insertion delay
 and 0.6 ns of skew over every register and SRAM clock pin at the slow corner,
 to match the neighbouring blocks. The plan is 2.3 ns and 0.4 ns.
 
