@@ -124,6 +124,19 @@ foreach x [list $core_left [expr {$core_right - $sram_width}]] {
     set bottom [expr {$core_top - 2 * $sram_height - $channel - $gap}]
     create_blockage -region [list $x $bottom [expr {$x + $sram_width}] [expr {$bottom + $gap}]]
 }
+
+# channel mouths
+# Every signal of a channel leaves it through the mouth that faces the
+# centre, and with cells at full density there detailed routing stalled on
+# shorts at the SRAM corners. The placer may fill half of each mouth, 50 um
+# either side of the strip's inner edge.
+foreach edge [list [expr {$core_left + $sram_width}] [expr {$core_right - $sram_width}]] {
+    foreach index {0 2} {
+        set top [expr {$core_top - $sram_height - [lindex $offsets $index]}]
+        create_blockage -region [list [expr {$edge - 50}] [expr {$top - $channel}] [expr {$edge + 50}] $top] \
+            -max_density 50
+    }
+}
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # pins
