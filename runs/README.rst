@@ -271,3 +271,13 @@ figure.
      - -
      - -
      - closure.rst
+   * - release-a
+     - 88bc9ed
+     - make signoff from a clean clone; detailed route stalled in round 11
+     - -0.170 on global routes
+     - -1.725
+     - 0.056 fast
+     - 0
+     - 91 in round 10
+     - -
+     - release-1.0.rst
