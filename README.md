@@ -16,38 +16,66 @@ wires that cross from the channels to the centre.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit f065c25
-(runs/freeze.rst), which left stage 4 of the background unit with no
-arithmetic behind the bank select after the first GDS missed setup by
-1.7 ns. The second GDS (run route-s6b, flow at commit d8129a1) has the
-project's own clock tree, an ECO stage on extracted wires, no router
-violation, no antenna violation and nothing on TopMetal2. The whole sign-off
-run on it (signoff-s6b) passes every check but slack: setup misses by
-0.204 ns at the slow corner on six endpoints of the stage-5 deviation
-update. That miss stands in signoff/pending, so the design stands at
-SIGNOFF OPEN. Every project check passes on the same layout. Figures are
-from RTL commit f065c25 and flow commit d8129a1 unless a row says otherwise.
+The design is not signed off. No whole sign-off run has passed at any
+commit, and none has finished on the current RTL.
+
+The last layout that went through sign-off is route-s6b (RTL commit
+f065c25, flow commit d8129a1). Its whole run signoff-s6b ended SIGNOFF OPEN
+with 28 checks passed and setup missed by 0.204 ns at the slow corner on six
+endpoints of the stage-5 deviation update. That RTL is now older than the
+design. Three attempts at that miss followed, each judged at placement or
+global route (runs/closure.rst):
+
+- The update was restructured so that the sign of the difference selects
+  the updated deviation instead of standing in series with the shift and
+  the add (commit 1b11c0f). The path went from -0.337 and -0.249 ns to
+  -0.002 and +0.227 ns after placement repair, timed alike.
+- Every stage times on the slow corner's capacitance as sign-off extracts it
+  (+12%), repair on the global routes keeps 0.25 ns of margin and the ECO
+  stage 0.3 ns.
+- High-fanout registers, the band, threshold and advance settings and the
+  `s4_mean` bits are cloned from placed timing, 110 registers into 135
+  clones, all on the scan chains (runs/clones.rst).
+
+On release-a, the first `make signoff` from a clean clone with all three
+(commit 88bc9ed), the stage-5 update no longer limits: after repair on the
+global routes its worst path has +0.08 ns, and the worst paths are the slot
+ranges of the cluster unit at -0.170 ns. Detailed routing of that run
+stalled in its eleventh round on 91 shorts at the mouth of the channel
+between SRAMs 6 and 7 (runs/release-1.0.rst). Partial placement blockages at
+the channel mouths (commit 714e469) halve the cell density there; on
+release-b, the second clean run from that commit, global routing cleared in
+15 rounds against 24. Whether release-b closes setup, and the rest of its
+sign-off, is not known at this commit. The pending list is empty, so any
+miss of that run stands as SIGNOFF FAIL until it is listed.
+
+The figures below are from the runs named in each row.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Slice-pair cycles (bench workload) | at most 8,200 | 8,196 | bench `test=workload` | f065c25 |
-| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench, `make check-latency` on route-s6b | d8129a1 |
-| Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,735 logic cells | place-s6b | f065c25 |
-| SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | place-s6b | f065c25 |
-| Starting utilization | 52% | 51.99% | place-s6b, `make check-utilization` | f065c25 |
-| Outline | about 1.5:1 | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | place-s6b | f065c25 |
-| Setup at the slow corner, placed, ideal clock | no worse than -0.49 ns | -0.047 ns, TNS -0.608 ns | place-s6b | f065c25 |
-| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.842 ns (+0.618, +0.638, -0.204 ns), extracted | route-s6b, `make check-stage-balance` | d8129a1 |
-| Setup, routed, slow corner | no negative slack | -0.204 ns, 6 endpoints, TNS -0.444 ns | signoff-s6b | d8129a1 |
+| Slice-pair cycles (bench workload) | at most 8,200 | 8,196 | bench `test=workload` | 1b11c0f |
+| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL; 10 on the final netlist of route-s6b | bench; `make check-latency` | 1b11c0f; d8129a1 |
+| Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,595 logic cells (38,673 with buffers and ties) | release-a, `make cells` | 88bc9ed |
+| SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-a | 88bc9ed |
+| Starting utilization | 52% | 51.97% | release-a | 88bc9ed |
+| Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-a | 88bc9ed |
+| Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.011 ns, TNS -0.075 ns | release-b | 714e469 |
+| Global route | no overflow | none, 15 rounds, 1 min 4 s | release-b | 714e469 |
+| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.842 ns, extracted | route-s6b | d8129a1 |
+| Setup, routed, slow corner | no negative slack | -0.204 ns, 6 endpoints | signoff-s6b | d8129a1 |
 | Hold, routed, every corner | no negative slack | +0.044 ns at the fast corner | signoff-s6b | d8129a1 |
-| Clock insertion delay and skew | 2.7 ns and 0.6 ns | 2.022 ns and 0.475 ns, extracted | route-s6b, `make check-clock-tree` | d8129a1 |
-| Router violations and overflow | none | 0 and 0 | route-s6b | d8129a1 |
+| Clock insertion delay and skew | 2.7 ns and 0.6 ns | 2.022 ns and 0.475 ns, extracted | route-s6b | d8129a1 |
 | DRC and LVS, kit decks | clean | both pass, DRC 38 minutes | signoff-s6b | d8129a1 |
 | Power, workload at the slow corner | 40 to 60 mW planned | 19.2 mW | signoff-s6b | d8129a1 |
 | Static IR drop | 3% per rail | 0.127% (1.38 mV) on the worse rail | signoff-s6b | d8129a1 |
-| Bench, coverage, mutants | all pass, 90%, 85% and 70% | pass, 100% lines and branches, 30 of 30 and 20 of 20 | `make test` | 0395f4c |
-| Scan chains | 8 chains of at most 800 | 8 chains, shift passes with rst_n low and high | place-s6b, `make check-scan-shift` | f065c25 |
-| TopMetal2 | nothing drawn | no shape in the GDS | route-s6b, `scripts/no_topmetal2.py` | d8129a1 |
+| Bench, coverage, mutants | all pass, 90%, 85% and 70% | pass, 30 of 30 and 20 of 20 | `make test` | 1b11c0f |
+| Scan chains | 8 chains of at most 800 | 7 of 661 and one of 656 with the clones | release-a | 88bc9ed |
+| TopMetal2 | nothing drawn | no shape in the GDS | route-s6b | d8129a1 |
+| CI (`.ci/run`) in a fresh clone | about 20 minutes | 4 min 7 s, test and flow side by side | fresh clone | 88bc9ed |
+
+The routed figures of route-s6b rest on an RTL that has changed since.
+Figures that rest on a model alone (the SRAMs' Liberty and the kit's
+typical-only data) are estimates, and DRC reads each SRAM as a black box.
 
 ## Using it
 
@@ -68,14 +96,18 @@ The test command is
 which runs the model's unit tests, the two proofs under tests/formal that
 mutants left by a seeded draw change no output, and the sign-off command's
 lock, design, bench, coverage and mutants checks on the RTL. `make ci-flow`
-synthesizes and places the design and runs the placed-design check, its
-fault case and the early sign-off run. `make signoff` builds every stage from
-the sources (synthesis, floorplan, scan, power grid, placement, clock tree,
+synthesizes the design and takes it through global placement, register
+cloning and scan stitching, then runs the placed-design check, its fault
+case and the early sign-off run. CI runs both side by side. `make signoff`
+builds every stage from the sources (synthesis, floorplan, scan, power grid,
+global placement with the register clones, placement repair, clock tree,
 global route and repair, detailed route, ECO, fill and GDS), writes the
-hand-off views into build/views (LEF, Liberty and SPEF for each corner in a
-session of its own, final netlist, SDC), runs the whole sign-off and then
-the project's own checks on the final netlist and the slow corner's SPEF;
-it takes about three hours on 8 threads. `make own-checks` and
+hand-off views into build/views (GDS, LEF abstract, Liberty and SPEF for
+each corner in a session of its own, final netlist, an SDC for each mode),
+reads them back in a fresh session for each corner and mode, and runs the
+whole sign-off with `--record` and the project's own checks beside it on the
+final netlist and the slow corner's SPEF. It takes about three hours on 8
+threads. `make own-checks` and
 `make own-faults` run the project's own checks and show each one failing on
 its bad input. `make cases` regenerates the bench vectors from the model.
 
