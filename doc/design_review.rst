@@ -70,8 +70,9 @@ First review
        again. There the deviation is updated for both signs of the
        difference and the sign selects the result, which takes the compare
        out of the chain.
-     - the stage-balance check and sign-off's setup on the routed layout of
-       the release run, release-1.0
+     - the path's timing after repair on the global routes of release-a
+       (+0.08 ns); the stage-balance check and sign-off on a routed layout
+       of this RTL are the release run's
    * - R7
      - serious
      - An SRAM clock on a gated leaf saw no access edge, and on a free leaf
