@@ -34,7 +34,8 @@ detailed route                     rounds 0 to 10: 28,328 to   52 min
 ================================== =========================== ==========
 
 Round 11 of detailed routing reached 30% of its tiles in 4 s and then ran
-on one thread for over an hour with no further progress line. The report of
+on one thread for 82 minutes with no further progress line. The run was
+stopped there, 2 h 37 min after it started. The report of
 round 10 places the 91 violations (80 shorts, 11 spacing) at the lower-left
 corner of SRAM 6, x 2043 to 2050 um and y 750 to 768 um, where the channel
 between SRAMs 6 and 7 opens towards the centre::
