@@ -95,6 +95,42 @@ foreach line [split $violators \n] {
     insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
         -buffer_name sram_load$index -net_name sram_load_net$index
 }
+
+# SRAM inputs over their slew limit
+# Placement repair left some write-data buffers in the other channel of the
+# strip, 700 um of wire from the pins they drive (0.66 ns against 0.595 ns
+# on release-b), so the SRAM pins of such a net get a buffer of their own in
+# the middle of their channel.
+sta::with_output_to_variable violators {
+    report_check_types -max_slew -violators
+}
+set buffered {}
+foreach line [split $violators \n] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [get_pins [lindex $line 0]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[$iterm getInst] isBlock] || ![$iterm isInputSignal]} continue
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[dict exists $buffered $name]} continue
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set load_iterm [sta::sta_to_db_pin $load]
+        if {![[$load_iterm getInst] isBlock]} continue
+        set box [$load_iterm getBBox]
+        lappend loads $load
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2000.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2000.0}]
+    }
+    set index [dict size $buffered]
+    dict set buffered $name 1
+    set location [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location $location \
+        -buffer_name sram_input$index -net_name sram_input_net$index
+    puts "sram input: $name, [llength $loads] SRAM pins on sram_input$index at $location"
+}
 # clock leaf slew
 # A leaf whose sinks lie far apart (800 um for the input registers on
 # route-s6b) gives them 0.23 ns of slew at the slow corner, which is 158 ps
