@@ -105,14 +105,15 @@ sta::with_output_to_variable violators {
     report_check_types -max_slew -violators
 }
 set buffered {}
+set index 0
 foreach line [split $violators \n] {
     if {![string match "*VIOLATED*" $line]} continue
     set pin [get_pins [lindex $line 0]]
     set iterm [sta::sta_to_db_pin $pin]
     if {![[$iterm getInst] isBlock] || ![$iterm isInputSignal]} continue
+    if {[dict exists $buffered [get_full_name $pin]]} continue
     set net [get_nets -of_objects $pin]
     set name [get_full_name $net]
-    if {[dict exists $buffered $name]} continue
     set loads {}
     set sum_x 0.0
     set sum_y 0.0
@@ -121,16 +122,17 @@ foreach line [split $violators \n] {
         if {![[$load_iterm getInst] isBlock]} continue
         set box [$load_iterm getBBox]
         lappend loads $load
+        dict set buffered [get_full_name $load] 1
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2000.0}]
         set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2000.0}]
     }
-    set index [dict size $buffered]
-    dict set buffered $name 1
     set location [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
     insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location $location \
         -buffer_name sram_input$index -net_name sram_input_net$index
     puts "sram input: $name, [llength $loads] SRAM pins on sram_input$index at $location"
+    incr index
 }
+
 # clock leaf slew
 # A leaf whose sinks lie far apart (800 um for the input registers on
 # route-s6b) gives them 0.23 ns of slew at the slow corner, which is 158 ps
