@@ -281,3 +281,13 @@ figure.
      - 91 in round 10
      - -
      - release-1.0.rst
+   * - release-b
+     - 714e469
+     - make signoff from a clean clone: SIGNOFF FAIL on electrical, 28 pass; own clock skew fails
+     - 0.215
+     - 0.000
+     - 0.042
+     - 0
+     - 0
+     - 733,810
+     - release-1.0.rst

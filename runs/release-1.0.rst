@@ -56,3 +56,94 @@ The fix is a partial placement blockage at each of the eight channel
 mouths, 50% density within 50 um of the strip's inner edge (commit
 714e469). On the same netlist, global placement then fills the worst mouth
 to 23%.
+
+Second attempt, release-b
+-------------------------
+
+Commit 714e469, the same flow with the channel-mouth blockages, started at
+08:28 from a clean clone with an empty build folder.
+
+================================== =========================== ==========
+Stage                              Result                      Wall time
+================================== =========================== ==========
+synthesis to power grid            utilization 51.97%          1 min
+global placement, clones, chains   8 chains of 660             2 min
+placement repair                   -0.011 ns, TNS -0.075 ns    5 min
+clock tree                         -0.004 ns, hold +0.086 ns   2 min
+                                   fast
+global route                       no overflow, 15 rounds      1 min
+repair on the global routes        -0.453 ns, TNS -7.299 ns,   6 min
+                                   hold +0.093 ns fast
+detailed route                     0 violations after 22       57 min
+                                   rounds, antennas repaired
+ECO on extracted wires             setup +0.215 ns, hold       13 min
+                                   +0.044 ns fast
+fill, GDS, views, read-back        no TopMetal2 shape          3 min
+================================== =========================== ==========
+
+Repair on the global routes ended worse than on release-a, on the slot
+columns and ranges of the cluster unit (``clusters.s7_addend`` clones to
+``slot_entry[*].column[5]``), behind chains of three rebuffers. The ECO
+stage took the extracted design from -0.156 ns to +0.258 ns on its
+estimates and +0.215 ns once the changed nets were routed, a loss of
+0.043 ns against its 0.3 ns margin::
+
+    routed, extracted: setup slow -0.156 ns (total -0.422), hold slow 0.019 ns, hold fast -0.054 ns
+    repaired: setup slow 0.258 ns (total 0.000), hold slow 0.122 ns, hold fast 0.045 ns
+    eco, extracted: setup slow 0.215 ns (total 0.000), hold slow 0.121 ns, hold fast 0.044 ns
+
+The views read back in fresh sessions gave the same slacks as sign-off to
+within 5 ps:
+
+====== ============ ============ ============ ============
+Corner Setup, func  Hold, func   Setup, shift Hold, shift
+====== ============ ============ ============ ============
+slow   +0.215 ns    +0.121 ns    +9.364 ns    +0.121 ns
+typ    +2.617 ns    +0.083 ns    +9.498 ns    +0.083 ns
+fast   +3.192 ns    +0.042 ns    +9.572 ns    +0.042 ns
+====== ============ ============ ============ ============
+
+Sign-off of release-b ended SIGNOFF FAIL with 28 checks passed and
+electrical failed: four SRAM write-data pins over the Liberty slew limit at
+every corner and in both modes (banks 0 and 1 ``A_DIN[44]`` 0.658 ns, banks
+4 and 5 ``A_DIN[21]`` 0.610 ns at the slow corner, limit 0.595 ns). Their
+buffers stood at (585.6, 756.0) and (2287.2, 756.0) um, in the lower
+channel of each strip, while the pins lie in the upper one. DRC (27 min)
+and LVS passed, with the SRAMs read as black boxes and density not checked.
+
+=============== =====================================
+Figure          release-b
+=============== =====================================
+setup           +0.215 ns, func, slow corner
+hold            +0.042 ns, fast corner
+power           20.4 mW (workload run, slow corner)
+static drop     0.133% (1.44 mV), worse rail
+cell area       733,810 um2
+wire length     3.15 m, 310,439 vias
+synthesized     38,665 cells, 31,586 logic cells
+=============== =====================================
+
+The project's own checks on the same layout, beside sign-off:
+
+============= ======================================================= ======
+Check         Result                                                  Verdict
+============= ======================================================= ======
+utilization   51.97%                                                  pass
+four-state    no control output X or Z from the first cycle of reset  pass
+latency       10 cycles on the final netlist                          pass
+scan shift    every chain through exactly its length                  pass
+clock tree    latest 2.365 ns, earliest 1.473 ns, skew 0.892 ns       fail
+stage balance ratio +0.928, range +1.109, background +0.215 ns,       pass
+              spread 0.895 ns
+TopMetal2     nothing drawn                                           pass
+============= ======================================================= ======
+
+The tree misses its skew limit of 0.6 ns. After the clock-tree stage it had
+0.271 ns on placement estimates (release-a). On extracted wires the
+registers near the root (``record_port.readback_*`` and the banks'
+``selected`` and ``read_pending``) arrive at 1.47 to 1.49 ns and 638 of
+5,288 sinks more than 0.6 ns ahead of the latest, while three input
+registers arrive at 2.365 ns, 0.12 ns after the next. The balancing chains
+were sized on placement estimates of the clock wires. That the routed
+branches near the root are faster than estimated is the most likely cause,
+but it was not traced branch by branch.

@@ -16,15 +16,12 @@ wires that cross from the channels to the centre.
 
 ## Status
 
-The design is not signed off. No whole sign-off run has passed at any
-commit, and none has finished on the current RTL.
+The design is not signed off: no whole sign-off run has yet ended in
+SIGNOFF PASS.
 
-The last layout that went through sign-off is route-s6b (RTL commit
-f065c25, flow commit d8129a1). Its whole run signoff-s6b ended SIGNOFF OPEN
-with 28 checks passed and setup missed by 0.204 ns at the slow corner on six
-endpoints of the stage-5 deviation update. That RTL is now older than the
-design. Three attempts at that miss followed, each judged at placement or
-global route (runs/closure.rst):
+The stage-5 setup miss of the earlier layout (signoff-s6b, -0.204 ns) is
+closed. Three attempts went into it, each judged at placement or global
+route (runs/closure.rst):
 
 - The update was restructured so that the sign of the difference selects
   the updated deviation instead of standing in series with the shift and
@@ -34,46 +31,49 @@ global route (runs/closure.rst):
   (+12%), repair on the global routes keeps 0.25 ns of margin and the ECO
   stage 0.3 ns.
 - High-fanout registers, the band, threshold and advance settings and the
-  `s4_mean` bits are cloned from placed timing, 110 registers into 135
+  `s4_mean` bits are cloned from placed timing, about 110 registers into 135
   clones, all on the scan chains (runs/clones.rst).
 
-On release-a, the first `make signoff` from a clean clone with all three
-(commit 88bc9ed), the stage-5 update no longer limits: after repair on the
-global routes its worst path has +0.08 ns, and the worst paths are the slot
-ranges of the cluster unit at -0.170 ns. Detailed routing of that run
-stalled in its eleventh round on 91 shorts at the mouth of the channel
-between SRAMs 6 and 7 (runs/release-1.0.rst). Partial placement blockages at
-the channel mouths (commit 714e469) halve the cell density there; on
-release-b, the second clean run from that commit, global routing cleared in
-15 rounds against 24. Whether release-b closes setup, and the rest of its
-sign-off, is not known at this commit. The pending list is empty, so any
-miss of that run stands as SIGNOFF FAIL until it is listed.
+The first `make signoff` from a clean clone (release-a, commit 88bc9ed)
+stalled in detailed routing at the mouth of the channel between SRAMs 6
+and 7. Partial placement blockages at the channel mouths fixed that. The
+second (release-b, commit 714e469, from an empty build folder) routed with
+no violation in 57 minutes, and its whole sign-off run gives setup
++0.215 ns at the slow corner and hold +0.042 ns at the fast corner. Every
+check that had finished at this commit passed except electrical: four SRAM
+write-data pins were over the Liberty slew limit (0.658 ns against
+0.595 ns), because their buffers stood in the strip's other channel. The
+ECO stage now gives such pins a buffer in their own channel (commit
+c4fec3f). DRC and LVS passed. Of the project's own checks, the clock tree
+fails: skew is 0.892 ns on extracted wires at the slow corner, against
+0.6 ns. A run with the new ECO stage on release-b's routed database had not
+finished at this commit (runs/release-1.0.rst). The pending list is empty.
 
 The figures below are from the runs named in each row.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice-pair cycles (bench workload) | at most 8,200 | 8,196 | bench `test=workload` | 1b11c0f |
-| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL; 10 on the final netlist of route-s6b | bench; `make check-latency` | 1b11c0f; d8129a1 |
+| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; `make check-latency` | 714e469 |
 | Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,595 logic cells (38,673 with buffers and ties) | release-a, `make cells` | 88bc9ed |
 | SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-a | 88bc9ed |
 | Starting utilization | 52% | 51.97% | release-a | 88bc9ed |
 | Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-a | 88bc9ed |
 | Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.011 ns, TNS -0.075 ns | release-b | 714e469 |
 | Global route | no overflow | none, 15 rounds, 1 min 4 s | release-b | 714e469 |
-| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.842 ns, extracted | route-s6b | d8129a1 |
-| Setup, routed, slow corner | no negative slack | -0.204 ns, 6 endpoints | signoff-s6b | d8129a1 |
-| Hold, routed, every corner | no negative slack | +0.044 ns at the fast corner | signoff-s6b | d8129a1 |
-| Clock insertion delay and skew | 2.7 ns and 0.6 ns | 2.022 ns and 0.475 ns, extracted | route-s6b | d8129a1 |
-| DRC and LVS, kit decks | clean | both pass, DRC 38 minutes | signoff-s6b | d8129a1 |
-| Power, workload at the slow corner | 40 to 60 mW planned | 19.2 mW | signoff-s6b | d8129a1 |
-| Static IR drop | 3% per rail | 0.127% (1.38 mV) on the worse rail | signoff-s6b | d8129a1 |
+| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.895 ns (+0.928, +1.109, +0.215 ns), extracted | release-b | 714e469 |
+| Setup, routed, slow corner | no negative slack | +0.215 ns | release-b | 714e469 |
+| Hold, routed, every corner | no negative slack | +0.042 ns at the fast corner | release-b | 714e469 |
+| Clock insertion delay and skew | 2.7 ns and 0.6 ns | 2.365 ns and 0.892 ns, extracted: skew fails | release-b | 714e469 |
+| DRC and LVS, kit decks | clean | both pass, DRC 27 minutes | release-b | 714e469 |
+| Power, workload at the slow corner | 40 to 60 mW planned | 20.4 mW | release-b | 714e469 |
+| Static IR drop | 3% per rail | 0.133% (1.44 mV) on the worse rail | release-b | 714e469 |
 | Bench, coverage, mutants | all pass, 90%, 85% and 70% | pass, 30 of 30 and 20 of 20 | `make test` | 1b11c0f |
-| Scan chains | 8 chains of at most 800 | 7 of 661 and one of 656 with the clones | release-a | 88bc9ed |
-| TopMetal2 | nothing drawn | no shape in the GDS | route-s6b | d8129a1 |
+| Scan chains | 8 chains of at most 800 | 8 of 660 with the clones, shift passes | release-b | 714e469 |
+| TopMetal2 | nothing drawn | no shape in the GDS | release-b | 714e469 |
+| Electrical (slew, load, fanout) | Liberty limits | 4 SRAM write-data pins over the slew limit, 0.658 ns against 0.595 ns | release-b | 714e469 |
 | CI (`.ci/run`) in a fresh clone | about 20 minutes | 4 min 7 s, test and flow side by side | fresh clone | 88bc9ed |
 
-The routed figures of route-s6b rest on an RTL that has changed since.
 Figures that rest on a model alone (the SRAMs' Liberty and the kit's
 typical-only data) are estimates, and DRC reads each SRAM as a black box.
 
