@@ -48,6 +48,10 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+proc pin_location {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {
         string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -68,6 +72,50 @@ foreach net [$block getNets] {
 # setup margin covers the 0.25 ns that route-s6b's repaired paths lost once
 # their changed nets were routed.
 repair_design -slew_margin 10 -cap_margin 10
+
+# clock skew
+# The chains that balance the tree were sized on estimated clock wires.
+# Extracted, the leaves near the root arrive early (release-b: registers
+# from 1.473 to 2.365 ns, against a skew limit of 0.6 ns). A leaf buffer
+# whose latest register is more than 0.5 ns ahead of the latest register of
+# the block gets a buffer ahead of it, once a pass, until none is left or
+# ten passes have run. Setup and hold are repaired after it.
+proc register_clock_pins {} {
+    lmap pin [sta::all_registers -clock_pins] {
+        if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set pin
+    }
+}
+set skew_index 0
+for {set pass 0} {$pass < 10} {incr pass} {
+    set latest 0.0
+    set leaves {}
+    foreach pin [register_clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set name [get_full_name $driver]
+        if {![dict exists $leaves $name] || [dict get $leaves $name] < $arrival} {
+            dict set leaves $name $arrival
+        }
+    }
+    set delayed 0
+    dict for {name arrival} $leaves {
+        if {$latest - $arrival <= 0.5} continue
+        set cell [get_cells -of_objects [get_pins $name]]
+        if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set location [pin_location $input]
+        insert_buffer -load_pins $input -buffer_cell sg13g2_buf_2 -location $location \
+            -buffer_name clock_skew$skew_index -net_name clock_skew_net$skew_index
+        incr skew_index
+        incr delayed
+    }
+    puts [format "clock skew: pass %d, latest register %.3f ns, %d leaves delayed" $pass $latest $delayed]
+    if {!$delayed} break
+}
+
 repair_timing -setup -setup_margin 0.3 -max_passes 50
 
 # Setup repair removes buffers, some of them on the SRAM pins, so the
@@ -161,7 +209,8 @@ foreach pin [sta::all_registers -clock_pins] {
 # The tree was balanced on estimated wires. Extracted, the SRAM clock pins
 # of the east strip arrive 0.63 ns ahead of the latest register (route-s6b),
 # over the 0.6 ns skew limit, so each SRAM clock pin more than 0.45 ns ahead
-# gets a buffer beside it. Their read paths have over 1 ns of setup slack.
+# gets buffers beside it, up to four. Their read paths have over 1 ns of
+# setup slack.
 set latest 0.0
 foreach pin [sta::all_registers -clock_pins] {
     if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
@@ -169,15 +218,17 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 set index 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "lib_pin_name == A_CLK"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$latest - $arrival <= 0.45} continue
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-    set y [expr {[$box yMin] / 1000.0 - 5}]
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 -location [list $x $y] \
-        -buffer_name sram_clock$index -net_name sram_clock_net$index
-    puts [format "sram_clock%d: %s at %.3f ns, latest register %.3f ns" $index [get_full_name $pin] $arrival $latest]
-    incr index
+    for {set stage 0} {$stage < 4} {incr stage} {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$latest - $arrival <= 0.45} break
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {[$box yMin] / 1000.0 - 5}]
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+            -buffer_name sram_clock$index -net_name sram_clock_net$index
+        puts [format "sram_clock%d: %s at %.3f ns, latest register %.3f ns" $index [get_full_name $pin] $arrival $latest]
+        incr index
+    }
 }
 
 repair_timing -hold -hold_margin 0.04
