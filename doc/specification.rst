@@ -264,26 +264,26 @@ register a buffer beside it.
 The global-route stage is meant to give every clock net that drives only
 buffers and clock gates double width and spacing on Metal5 and TopMetal1.
 It picks the nets by their signal type, and the tree stage leaves its nets
-typed as signals, so in route-s6b and release-a the rule was given to no
+typed as signals, so in route-s6b, release-a and release-b the rule was given to no
 net and the whole tree is routed at the default width. The limits are 2.7 ns of insertion delay
 and 0.6 ns of skew over every register and SRAM clock pin at the slow corner,
 to match the neighbouring blocks. The plan is 2.3 ns and 0.4 ns.
 
-The tree of release-a was checked after the clock-tree stage, on placement
-parasitics at the slow corner, over 5,283 register and 8 SRAM clock pins:
+The tree of release-b, the layout of the release, was checked after the
+clock-tree stage, on placement parasitics at the slow corner, over 5,280
+register and 8 SRAM clock pins:
 
 =================================== =============================== ===========
 Figure                              Value                           Run
 =================================== =============================== ===========
-Trunk points (um)                   root (26, 30), (810, 30),       release-a
-                                    (1494, 129), centre (1494, 913)
-Loads of ``clk`` by trunk point     297 on the spur at the root,    release-a
-                                    2 at (1494, 129), 502 at the
-                                    centre
-Clock buffers                       1,413                           release-a
-Clock gates                         140                             release-a
-Insertion delay                     2.606 ns                        release-a
-Skew                                0.271 ns                        release-a
+Trunk points (um)                   root (26, 30), (807, 30),       release-b
+                                    (1489, 129), centre (1489, 910)
+Loads of ``clk`` by trunk point     296 on the spur at the root,    release-b
+                                    505 at the centre
+Clock buffers and inverters         1,389                           release-b
+Clock gates                         140                             release-b
+Insertion delay                     2.619 ns                        release-b
+Skew                                0.269 ns                        release-b
 =================================== =============================== ===========
 
 The figures on extracted wires are kept in the release record.
@@ -349,17 +349,16 @@ original output net (``background.banks[0].memory.selected$_DFF_PN0__clone1``).
 =================================== ================================ ===========
 Figure                              Value                            Run
 =================================== ================================ ===========
-Registers cloned                    110 (fanout 67, setting 31,      release-a
+Registers cloned                    107 (fanout 64, setting 31,      release-b
                                     advance 2, worst path 10)
-Clones                              135 (97 registers with one,      release-a
+Clones                              132 (94 registers with one,      release-b
                                     one with two, 12 with three)
-Flip-flops on the chains            5,283 (seven chains of 661, one  release-a
-                                    of 656)
+Flip-flops on the chains            5,280 (eight chains of 660)      release-b
 =================================== ================================ ===========
 
-Every clone of release-a is listed, with the worst setup slack of its loads
+Every clone of release-b is listed, with the worst setup slack of its loads
 before and after cloning and after placement repair, in the run record
-"Register clones of run release-a".
+"Register clones of run release-b".
 
 Floorplan
 ---------
@@ -440,10 +439,10 @@ run are these:
 =========================== ====================== ===========
 Figure                      Value                  Run
 =========================== ====================== ===========
-Flip-flops                  5,148                  release-a
-Cells, with scan            617,801 um2            release-a
-SRAMs                       2,111,569 um2          release-a
-Starting utilization        51.97%                 release-a
+Flip-flops                  5,148                  release-b
+Cells, with scan            617,801 um2            release-b
+SRAMs                       2,111,569 um2          release-b
+Starting utilization        51.97%                 release-b
 =========================== ====================== ===========
 
 Power

@@ -77,7 +77,7 @@ its loads. Stitching follows, so every clone is on a chain. On place-s6b's
 netlist it made 121 clones of 94 registers and took the placed WNS from
 -0.047 to -0.022 ns (TNS -0.608 to -0.255 ns); sign-off's equiv, rtl and
 structure checks passed on that placement, and the scan shift check passed.
-The clones of the release run are listed in "Register clones of run release-a".
+The clones of the release run are listed in "Register clones of run release-b".
 
 Global routing with all three
 -----------------------------
