@@ -31,7 +31,7 @@ route (runs/closure.rst):
   (+12%), repair on the global routes keeps 0.25 ns of margin and the ECO
   stage 0.3 ns.
 - High-fanout registers, the band, threshold and advance settings and the
-  `s4_mean` bits are cloned from placed timing, about 110 registers into 135
+  `s4_mean` bits are cloned from placed timing, 107 registers into 132
   clones, all on the scan chains (runs/clones.rst).
 
 The first `make signoff` from a clean clone (release-a, commit 88bc9ed)
