@@ -72,7 +72,7 @@ The figures below are from the runs named in each row.
 | Scan chains | 8 chains of at most 800 | 8 of 660 with the clones, shift passes | release-b | 714e469 |
 | TopMetal2 | nothing drawn | no shape in the GDS | release-b | 714e469 |
 | Electrical (slew, load, fanout) | Liberty limits | 4 SRAM write-data pins over the slew limit, 0.658 ns against 0.595 ns | release-b | 714e469 |
-| CI (`.ci/run`) in a fresh clone | about 20 minutes | 4 min 7 s, test and flow side by side | fresh clone | 88bc9ed |
+| CI (`.ci/run`) in a fresh clone | about 20 minutes | 3 min 43 s, test and flow side by side | fresh clone | f0f6be6 |
 
 Figures that rest on a model alone (the SRAMs' Liberty and the kit's
 typical-only data) are estimates, and DRC reads each SRAM as a black box.
