@@ -147,3 +147,49 @@ registers arrive at 2.365 ns, 0.12 ns after the next. The balancing chains
 were sized on placement estimates of the clock wires. That the routed
 branches near the root are faster than estimated is the most likely cause,
 but it was not traced branch by branch.
+
+Third and fourth runs, on release-b's routed database
+-----------------------------------------------------
+
+Two changes to the ECO stage followed from release-b, and each was run with
+``make signoff`` in a fresh clone whose build folder held a copy of
+release-b's stages up to detailed routing. Make found those stages'
+inputs unchanged by content and ran the ECO stage, fill, the GDS, the views
+and sign-off again. Neither run therefore started from an empty build
+folder.
+
+- release-c (commit c4fec3f): each SRAM input over its slew limit gets a
+  buffer in its own channel (two nets, ``sram_input0`` and ``sram_input1``).
+  Electrical and slack passed; the run was stopped during DRC once
+  release-d had shown the same.
+- release-d (commit f0f6be6): as release-c, and clock leaves more than
+  0.5 ns ahead of the latest register get a buffer ahead of their driver,
+  one a pass. Four passes delayed 159, 100, 44 and 4 leaves (307 buffers),
+  and the four SRAM clock pins that were early got 14 buffers. The stage
+  changed 369 cells and routed 520 nets again, with no violation left.
+
+====================================== ================ ================
+Figure                                 release-b        release-d
+====================================== ================ ================
+ECO, extracted, setup slow             +0.215 ns        +0.171 ns
+ECO, extracted, hold fast              +0.044 ns        +0.044 ns
+clock insertion delay, extracted slow  2.365 ns         2.365 ns
+clock skew, extracted slow             0.892 ns         0.512 ns
+clock buffers and inverters            1,393            1,710
+stage balance spread                   0.895 ns         0.938 ns
+====================================== ================ ================
+
+Every own check passed on release-d, and each failed on its bad input:
+utilization 51.97%, the four-state run, latency 10 cycles on the final
+netlist, scan shift through all eight chains, clock insertion 2.365 ns and
+skew 0.512 ns, stage balance 0.938 ns (ratio +0.928, range +1.109,
+background +0.171 ns) and nothing on TopMetal2. The views read back in
+fresh sessions:
+
+====== ============ ============ ============ ============
+Corner Setup, func  Hold, func   Setup, shift Hold, shift
+====== ============ ============ ============ ============
+slow   +0.171 ns    +0.228 ns    +9.364 ns    +0.228 ns
+typ    +2.612 ns    +0.147 ns    +9.498 ns    +0.147 ns
+fast   +3.174 ns    +0.061 ns    +9.572 ns    +0.061 ns
+====== ============ ============ ============ ============
