@@ -70,9 +70,8 @@ First review
        again. There the deviation is updated for both signs of the
        difference and the sign selects the result, which takes the compare
        out of the chain.
-     - the path's timing after repair on the global routes of release-a
-       (+0.08 ns); the stage-balance check and sign-off on a routed layout
-       of this RTL are the release run's
+     - sign-off's setup and the stage-balance check on release-d: setup
+       +0.171 ns at the slow corner, spread 0.938 ns
    * - R7
      - serious
      - An SRAM clock on a gated leaf saw no access edge, and on a free leaf

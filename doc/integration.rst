@@ -7,11 +7,8 @@ The SoC places it as a block, feeds it from its own TopMetal2 grid and times
 it with the Liberty models or with the netlist and SPEF. What the ports do is
 given in the Cannonball-TDU interface manual.
 
-Every figure below names the run it comes from. The layout is route-s6b,
-and its whole sign-off run is signoff-s6b. That run ended SIGNOFF OPEN
-because setup misses by 0.204 ns at the slow corner in the functional mode,
-on six internal endpoints of the stage-5 deviation update. Hold is met at
-every corner, and 28 other checks passed.
+Every figure below names the run it comes from. The layout is that of
+release 1.0, run release-d, whose whole sign-off run ended SIGNOFF PASS.
 
 Outline
 -------
@@ -23,11 +20,11 @@ flush with its west or east edge.
 ===================== ================================================ =========
 Figure                Value                                            Run
 ===================== ================================================ =========
-Die                   2857.44 x 1924.02 um (5,497,772 um2)             route-s6b
-Core                  2806.56 x 1871.10 um from (25.44, 26.46) um      route-s6b
-West SRAM strip       x from 25.44 to 809.92 um, y from 331.72 to      route-s6b
+Die                   2857.44 x 1924.02 um (5,497,772 um2)             release-d
+Core                  2806.56 x 1871.10 um from (25.44, 26.46) um      release-d
+West SRAM strip       x from 25.44 to 809.92 um, y from 331.72 to      release-d
                       1897.56 um
-East SRAM strip       x from 2047.52 to 2832.00 um, y from 331.72 to   route-s6b
+East SRAM strip       x from 2047.52 to 2832.00 um, y from 331.72 to   release-d
                       1897.56 um
 ===================== ================================================ =========
 
@@ -57,9 +54,10 @@ VDD   TopMetal1 37     2.2        82.14         2803.74      75.6       26.24 to
 VSS   TopMetal1 37     2.2        44.34         2765.94      75.6       25.83 to 1897.78
 ===== ========= ====== ========== ============= ============ ========== ====================
 
-The x positions are strap centres, from the LEF abstract of route-s6b.
+The x positions are strap centres, from the LEF abstract of route-s6b. The
+power-grid stage has not changed since, so release-d has the same straps.
 
-The drop analysis of signoff-s6b assumed horizontal TopMetal2 straps every
+The drop analysis of release-d assumed horizontal TopMetal2 straps every
 100 um from y = 50 um to y = 1850 um, feeding every TopMetal1 strap that
 they cross. That gives 19 feed points on each strap and 703 on each net.
 ``make power-sources`` writes these points from the power grid. A SoC grid
@@ -69,8 +67,8 @@ the feed points, and the drop must then be analysed again with them.
 =================================== ========================= ===========
 Figure                              Value                     Run
 =================================== ========================= ===========
-Power, workload at the slow corner  19.2 mW                   signoff-s6b
-Static drop, worse rail             0.127% (1.38 mV)          signoff-s6b
+Power, workload at the slow corner  20.7 mW                   release-d
+Static drop, worse rail             0.133% (1.44 mV)          release-d
 Static drop limit                   3% of 1.08 V (32.4 mV)
 =================================== ========================= ===========
 
@@ -82,18 +80,15 @@ Clock
 
 ``clk`` comes from the SoC clock root and must be driven by a buffer of at
 least ``sg13g2_buf_8`` strength, which is the driver the SDC assumes. Inside,
-an ``sg13g2_buf_16`` at the pin drives the block's own tree down to 5,148
+an ``sg13g2_buf_16`` at the pin drives the block's own tree down to 5,280
 register and 8 SRAM clock pins. The clock gates open while ``scan_en`` is 1.
 
 ================================================ ========= ====== ===========
 Figure                                           Value     Limit  Run
 ================================================ ========= ====== ===========
-Insertion delay, slow corner, extracted at +12%  2.022 ns  2.7 ns route-s6b
-Skew, slow corner, extracted at +12%             0.475 ns  0.6 ns route-s6b
-Mean arrival at the registers, slow corner       1.70 ns          signoff-s6b
-Mean arrival at the registers, typical corner    1.10 ns          signoff-s6b
-Mean arrival at the registers, fast corner       0.75 ns          signoff-s6b
-Clock-pin slew, typical corner                   119 ps    150 ps signoff-s6b
+Insertion delay, slow corner, extracted at +12%  2.365 ns  2.7 ns release-d
+Skew, slow corner, extracted at +12%             0.512 ns  0.6 ns release-d
+Clock-pin slew, typical corner                   60 ps     150 ps release-d
 ================================================ ========= ====== ===========
 
 Reset
@@ -152,19 +147,18 @@ The scan ports are quiet in the functional mode, and a quarter of the period
 is left to the test controller on each side. The functional ports keep their
 budgets while shifting.
 
-Worst slacks of signoff-s6b on these constraints:
+Worst slacks of release-d's sign-off run on these constraints:
 
 ====== =========== =========== =========== ===========
 Corner Setup, func Hold, func  Setup,      Hold, shift
                                shift
 ====== =========== =========== =========== ===========
-slow   -0.204 ns   +0.139 ns   +9.437 ns   +0.140 ns
-typ    +2.557 ns   +0.095 ns   +9.547 ns   +0.095 ns
-fast   +3.124 ns   +0.044 ns   +9.609 ns   +0.044 ns
+slow   +0.171 ns   +0.228 ns   +9.364 ns   +0.228 ns
+typ    +2.613 ns   +0.146 ns   +9.498 ns   +0.146 ns
+fast   +3.177 ns   +0.058 ns   +9.572 ns   +0.058 ns
 ====== =========== =========== =========== ===========
 
-The Liberty models hold the port arcs only, so the internal setup miss does
-not appear in them. They were written without the SDC's driving cells, so
+The Liberty models hold the port arcs only. They were written without the SDC's driving cells, so
 the SoC times its own driver into each input.
 
 Scan test
@@ -174,34 +168,35 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` is
 1, in the shift mode. While shifting, the SRAMs are neither read nor
 written, ``rst_n`` is ignored and the internal reset is held released. The
 chains are stitched at placement in eight slices from west to east, so both
-ends of each chain lie near the scan pins on the south edge. Chain 0 begins
-at the reset synchronizer's first stage. The SRAM BIST ports are tied
+ends of each chain lie near the scan pins on the south edge. The reset
+synchronizer's second stage follows its first in the chain, so no chain
+ends on the first stage. The SRAM BIST ports are tied
 inactive inside the block and are not brought out.
 
 ===== ============== =============== ==========
 Chain Input          Output          Flip-flops
 ===== ============== =============== ==========
-0     ``scan_in[0]`` ``scan_out[0]`` 644
-1     ``scan_in[1]`` ``scan_out[1]`` 644
-2     ``scan_in[2]`` ``scan_out[2]`` 644
-3     ``scan_in[3]`` ``scan_out[3]`` 644
-4     ``scan_in[4]`` ``scan_out[4]`` 644
-5     ``scan_in[5]`` ``scan_out[5]`` 644
-6     ``scan_in[6]`` ``scan_out[6]`` 644
-7     ``scan_in[7]`` ``scan_out[7]`` 640
+0     ``scan_in[0]`` ``scan_out[0]`` 660
+1     ``scan_in[1]`` ``scan_out[1]`` 660
+2     ``scan_in[2]`` ``scan_out[2]`` 660
+3     ``scan_in[3]`` ``scan_out[3]`` 660
+4     ``scan_in[4]`` ``scan_out[4]`` 660
+5     ``scan_in[5]`` ``scan_out[5]`` 660
+6     ``scan_in[6]`` ``scan_out[6]`` 660
+7     ``scan_in[7]`` ``scan_out[7]`` 660
 ===== ============== =============== ==========
 
-The lengths are those of place-s6b, the placement under route-s6b, 5,148
-flip-flops in all. Every chain shifts through exactly its length with
-``rst_n`` low and high (place-s6b, ``make check-scan-shift``).
+The lengths are those of release-d, 5,280 flip-flops in all with the
+register clones. Every chain shifts through exactly its length with
+``rst_n`` low and high (release-d, ``make check-scan-shift``).
 
 Left to the chip
 ----------------
 
 - Metal fill. The block holds filler cells only and no metal fill, and the
-  metal density rules were not checked in signoff-s6b.
+  metal density rules were not checked in release-d.
 - The SRAM layouts. The kit's DRC deck treated the SRAMs as black boxes in
-  signoff-s6b.
+  release-d.
 - The whole TopMetal2 layer, with the supply grid described under Power.
 - The drop in the SoC grid, on top of the block's own.
 
@@ -211,8 +206,8 @@ Hand-off files
 ``make views`` writes the hand-off files into ``build/views`` (``VIEWS_DIR``
 selects another folder), and ``make views-check`` reads them back in a fresh
 session for each corner and mode and fails on a missing file or a failed
-read. The views of route-s6b pass this check (run views-s6b), with the
-slacks of signoff-s6b to within 2 ps.
+read. The views of release-d pass this check, with the slacks of its
+sign-off run to within 5 ps.
 
 ========================== =============================================================
 File                       Contents

@@ -291,3 +291,23 @@ figure.
      - 0
      - 733,810
      - release-1.0.rst
+   * - release-c
+     - c4fec3f
+     - ECO stage and after on release-b's routed database; stopped during DRC
+     - 0.208
+     - 0.000
+     - 0.044
+     - 0
+     - 0
+     - -
+     - release-1.0.rst
+   * - release-d
+     - f0f6be6
+     - ECO stage and after on release-b's routed database: SIGNOFF PASS, 29 pass, own checks pass
+     - 0.171
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 736,750
+     - release-1.0.rst

@@ -117,3 +117,13 @@ entered detailed routing at -0.052 ns on nominal capacitance::
     repair round 1: setup slow -0.325 ns (total -4.778), hold slow -0.243 ns, hold fast -0.245 ns
     repair round 2: setup slow -0.037 ns (total -0.129), hold slow 0.257 ns, hold fast 0.100 ns
     antennas repaired: setup slow -0.037 ns (total -0.129), hold slow 0.257 ns, hold fast 0.098 ns
+
+Outcome
+-------
+
+On release-b the stage-5 path is no longer the worst, and sign-off passed
+setup at +0.215 ns. On release-d, after the ECO stage's SRAM input buffers
+and leaf delays, sign-off passed setup at +0.171 ns at the slow corner and
+hold at +0.058 ns at the fast corner, and the stage-balance check read
+background +0.171 ns, ratio +0.928 ns and range +1.109 ns (see the release
+record).

@@ -193,3 +193,36 @@ slow   +0.171 ns    +0.228 ns    +9.364 ns    +0.228 ns
 typ    +2.612 ns    +0.147 ns    +9.498 ns    +0.147 ns
 fast   +3.174 ns    +0.061 ns    +9.572 ns    +0.061 ns
 ====== ============ ============ ============ ============
+
+Sign-off of release-d ended SIGNOFF PASS at ``tdu``, with 29 checks
+passed and frozen, rebuilt, levels, faults and record having nothing to
+judge (record wrote runs/signoff.csv). ``make signoff`` from the ECO stage
+on took 48 min 22 s on 8 threads, sign-off 32 min of it, DRC being the
+longest check::
+
+    PASS  electrical   19 of 19 items passed, 137 s
+    PASS  slack        36 of 36 items passed, 144 s
+    PASS  lvs          10 of 10 items passed, 833 s
+    PASS  drc          3 of 3 items passed, 1931 s
+    SIGNOFF PASS tdu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=================== ============== ===============================
+Figure              release-b      release-d
+=================== ============== ===============================
+setup, slow, func   +0.215 ns      +0.171 ns
+hold, fast          +0.042 ns      +0.058 ns
+power               20.4 mW        20.7 mW
+static drop         0.133%         0.133%
+cell area           733,810 um2    736,750 um2
+wire length         3.15 m         3.15 m
+clock latency       -              1.906 ns mean, slow corner
+clock skew          -              0.488 ns sign-off, 0.512 ns own
+clock-pin slew      -              60 ps, typical corner
+=================== ============== ===============================
+
+The README's table gives release-d's figures as above. Power moved 1.0% and cell area 0.4% from release-b, both within the
+record's 2%. Setup moved 0.044 ns, which is under 2% of the period. What
+went unchecked: the SRAMs' insides (black boxes to DRC and LVS), metal
+density and fill, glitch power, and the scan mode beyond the chains'
+shift. The GDS, LEF, Liberty, SPEF, netlist and both SDCs were written by
+``make views`` into build/views and read back by ``make views-check``.

@@ -1,16 +1,16 @@
 name,figure,value
 tdu,bench_latency_cycles,10
 tdu,bench_slice_pair_cycles,8196
-tdu,cell_area_um2,733810
+tdu,cell_area_um2,736750
 tdu,core_area_um2,5.25135e+06
 tdu,die_area_um2,5.49777e+06
 tdu,excepted_endpoints,6
 tdu,exceptions,6
-tdu,hold_slack_ns,0.041522
+tdu,hold_slack_ns,0.058284
 tdu,max_delays_ns,9.708
 tdu,period_ns,9.708
-tdu,power_mw,20.4448
-tdu,setup_slack_ns,0.214643
+tdu,power_mw,20.6584
+tdu,setup_slack_ns,0.171132
 tdu,synth_cells,38665
 tdu,timed_endpoints,23459
-tdu,wire_length_um,3.15058e+06
+tdu,wire_length_um,3.15356e+06

@@ -10,18 +10,28 @@ eight 1024x64 SRAMs.
 
 ![routed tdu](runs/route.png)
 
-The picture is the routed design of run route-s6b: the two SRAM strips at
-the west and east edges with their channels, the logic between them and the
-wires that cross from the channels to the centre.
+The picture is release 1.0, the routed design of run release-d
+(`make route-image`): the two SRAM strips at the west and east edges with
+their channels, the logic between them and the wires that cross from the
+channels to the centre.
 
 ## Status
 
-The design is not signed off: no whole sign-off run has yet ended in
-SIGNOFF PASS.
+Release 1.0 is the layout of run release-d at commit f0f6be6. Its whole
+sign-off run, started by `make signoff`, ends in SIGNOFF PASS at `tdu`, and
+every project check passes on the same layout (runs/release-1.0.rst). The
+pending list is empty.
 
-The stage-5 setup miss of the earlier layout (signoff-s6b, -0.204 ns) is
-closed. Three attempts went into it, each judged at placement or global
-route (runs/closure.rst):
+One condition of a clean release is not met. release-d did not start from an
+empty build folder: make took the stages up to detailed routing from
+release-b, a `make signoff` from an empty build at commit 714e469, because
+their inputs are unchanged in content at f0f6be6, and rebuilt the ECO stage,
+fill, the GDS, the views and sign-off. A `make signoff` from an empty build
+at f0f6be6 and the sign-off command's `--release` run have not been made.
+
+The stage-5 setup miss of the earlier layout (signoff-s6b, -0.204 ns) was
+closed by three changes, each judged at placement or global route
+(runs/closure.rst):
 
 - The update was restructured so that the sign of the difference selects
   the updated deviation instead of standing in series with the shift and
@@ -36,42 +46,36 @@ route (runs/closure.rst):
 
 The first `make signoff` from a clean clone (release-a, commit 88bc9ed)
 stalled in detailed routing at the mouth of the channel between SRAMs 6
-and 7. Partial placement blockages at the channel mouths fixed that. The
-second (release-b, commit 714e469, from an empty build folder) routed with
-no violation in 57 minutes, and its whole sign-off run gives setup
-+0.215 ns at the slow corner and hold +0.042 ns at the fast corner. Every
-check that had finished at this commit passed except electrical: four SRAM
-write-data pins were over the Liberty slew limit (0.658 ns against
-0.595 ns), because their buffers stood in the strip's other channel. The
-ECO stage now gives such pins a buffer in their own channel (commit
-c4fec3f). DRC and LVS passed. Of the project's own checks, the clock tree
-fails: skew is 0.892 ns on extracted wires at the slow corner, against
-0.6 ns. A run with the new ECO stage on release-b's routed database had not
-finished at this commit (runs/release-1.0.rst). The pending list is empty.
+and 7, and partial placement blockages at the channel mouths cured it
+(release-b). release-b's sign-off failed on four SRAM write-data pins over
+their slew limit, and its clock skew was 0.892 ns against 0.6 ns. The ECO
+stage now buffers such SRAM pins in their own channel and delays the early
+clock leaves (release-c and release-d).
 
 The figures below are from the runs named in each row.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice-pair cycles (bench workload) | at most 8,200 | 8,196 | bench `test=workload` | 1b11c0f |
-| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; `make check-latency` | 714e469 |
+| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-d, `make check-latency` | f0f6be6 |
 | Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,595 logic cells (38,673 with buffers and ties) | release-a, `make cells` | 88bc9ed |
 | SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-a | 88bc9ed |
 | Starting utilization | 52% | 51.97% | release-a | 88bc9ed |
 | Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-a | 88bc9ed |
-| Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.011 ns, TNS -0.075 ns | release-b | 714e469 |
+| Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.011 ns, TNS -0.075 ns | release-b (placement of release-d) | 714e469 |
 | Global route | no overflow | none, 15 rounds, 1 min 4 s | release-b | 714e469 |
-| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.895 ns (+0.928, +1.109, +0.215 ns), extracted | release-b | 714e469 |
-| Setup, routed, slow corner | no negative slack | +0.215 ns | release-b | 714e469 |
-| Hold, routed, every corner | no negative slack | +0.042 ns at the fast corner | release-b | 714e469 |
-| Clock insertion delay and skew | 2.7 ns and 0.6 ns | 2.365 ns and 0.892 ns, extracted: skew fails | release-b | 714e469 |
-| DRC and LVS, kit decks | clean | both pass, DRC 27 minutes | release-b | 714e469 |
-| Power, workload at the slow corner | 40 to 60 mW planned | 20.4 mW | release-b | 714e469 |
-| Static IR drop | 3% per rail | 0.133% (1.44 mV) on the worse rail | release-b | 714e469 |
+| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.938 ns (+0.928, +1.109, +0.171 ns), extracted | release-d | f0f6be6 |
+| Setup, routed, every corner and mode | no negative slack | +0.171 ns, func at the slow corner | release-d | f0f6be6 |
+| Hold, routed, every corner and mode | no negative slack | +0.058 ns at the fast corner | release-d | f0f6be6 |
+| Clock insertion delay and skew | 2.7 ns and 0.6 ns | 2.365 ns and 0.512 ns, extracted | release-d, `make check-clock-tree` | f0f6be6 |
+| DRC and LVS, kit decks | clean | both pass, DRC 32 minutes | release-d | f0f6be6 |
+| Power, workload at the slow corner | 40 to 60 mW planned | 20.7 mW | release-d | f0f6be6 |
+| Static IR drop | 3% per rail | 0.133% (1.44 mV) on the worse rail | release-d | f0f6be6 |
 | Bench, coverage, mutants | all pass, 90%, 85% and 70% | pass, 30 of 30 and 20 of 20 | `make test` | 1b11c0f |
-| Scan chains | 8 chains of at most 800 | 8 of 660 with the clones, shift passes | release-b | 714e469 |
-| TopMetal2 | nothing drawn | no shape in the GDS | release-b | 714e469 |
-| Electrical (slew, load, fanout) | Liberty limits | 4 SRAM write-data pins over the slew limit, 0.658 ns against 0.595 ns | release-b | 714e469 |
+| Scan chains | 8 chains of at most 800 | 8 of 660 with the clones, shift passes | release-d, `make check-scan-shift` | f0f6be6 |
+| TopMetal2 | nothing drawn | no shape in the GDS | release-d | f0f6be6 |
+| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 60 ps at the typical corner | release-d | f0f6be6 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | release-d | f0f6be6 |
 | CI (`.ci/run`) in a fresh clone | about 20 minutes | 3 min 43 s, test and flow side by side | fresh clone | f0f6be6 |
 
 Figures that rest on a model alone (the SRAMs' Liberty and the kit's
