@@ -226,3 +226,21 @@ went unchecked: the SRAMs' insides (black boxes to DRC and LVS), metal
 density and fill, glitch power, and the scan mode beyond the chains'
 shift. The GDS, LEF, Liberty, SPEF, netlist and both SDCs were written by
 ``make views`` into build/views and read back by ``make views-check``.
+
+The release bars
+----------------
+
+``signoff run signoff/tdu.toml --release`` then ran on release-d's build in
+the same clone, with nothing pending, and ended SIGNOFF PASS at ``tdu``
+with 30 checks passed; record compared the run's figures with the
+runs/signoff.csv that release-d had written and passed 17 of 17::
+
+    PASS  drc          3 of 3 items passed, 783 s
+    PASS  lvs          10 of 10 items passed, 790 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It notes that the kit's extra DRC rules were not run, since the release
+has over 10,000 cells. That run, like release-d, rests on release-b's stages up to detailed
+routing, so the clean rebuild of f0f6be6 from an empty build folder is
+still to be made.

@@ -27,7 +27,8 @@ empty build folder: make took the stages up to detailed routing from
 release-b, a `make signoff` from an empty build at commit 714e469, because
 their inputs are unchanged in content at f0f6be6, and rebuilt the ECO stage,
 fill, the GDS, the views and sign-off. A `make signoff` from an empty build
-at f0f6be6 and the sign-off command's `--release` run have not been made.
+at f0f6be6 has not been made. The sign-off command's `--release` run on
+release-d's build passed, with 30 checks and the record within 2%.
 
 The stage-5 setup miss of the earlier layout (signoff-s6b, -0.204 ns) was
 closed by three changes, each judged at placement or global route
