@@ -27,7 +27,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: own-checks own-faults
+.PHONY: own-checks own-faults check-antenna-strict fault-antenna-strict
 .PHONY: check-clock-tree check-stage-balance check-latency check-scan-shift check-four-state check-topmetal2 check-utilization
 .PHONY: fault-clock-tree fault-stage-balance fault-latency fault-scan-shift fault-four-state fault-topmetal2 fault-utilization
 
@@ -92,3 +92,12 @@ fault-utilization:
 	@mkdir -p $(CHECKS_BUILD)
 	FLOORPLAN_DB=$(FLOORPLAN_DB) $(CHECK_OPENROAD) tests/cases/own/small_core.tcl > $(CHECKS_BUILD)/small_core.log 2>&1
 	$(call expect_failure,utilization-fault,CHECK_DB=$(CHECKS_BUILD)/utilization-fault/small_core.odb $(CHECK_OPENROAD) scripts/utilization.tcl,is outside 52)
+
+# Antennas without credit for a diode that only a higher metal joins: a probe
+# of the final GDS beside sign-off, not one of the own checks (14 minutes).
+check-antenna-strict:
+	scripts/antenna_strict.sh $(FINAL_GDS) $(CHECKS_BUILD)/antenna_strict
+
+fault-antenna-strict:
+	@python3 tests/cases/own/antenna_gds.py $(CHECKS_BUILD)/antenna_strict-fault > /dev/null
+	$(call expect_failure,antenna_strict-fault,scripts/antenna_strict.sh $(CHECKS_BUILD)/antenna_strict-fault/antenna.gds $(CHECKS_BUILD)/antenna_strict-fault,is over 220)
