@@ -59,12 +59,13 @@ check-latency:
 fault-latency:
 	$(call expect_failure,latency-fault,python3 scripts/latency.py --extra-register $(LATENCY_NETLIST),does not follow its input)
 
-# scan shift through the stitched netlist
+# scan shift through the netlist of the final database, with the tree, the
+# repair and ECO buffers in place
 check-scan-shift:
-	python3 scripts/scan_shift.py $(PLACED_DB)
+	python3 scripts/scan_shift.py $(ROUTED_DB)
 
 fault-scan-shift:
-	$(call expect_failure,scan_shift-fault,python3 scripts/scan_shift.py --cut-chain 3 $(PLACED_DB),chain 3 with rst_n 0)
+	$(call expect_failure,scan_shift-fault,python3 scripts/scan_shift.py --cut-chain 3 $(ROUTED_DB),chain 3 with rst_n 0)
 
 # four-state reset check of the RTL
 check-four-state:
