@@ -70,8 +70,9 @@ First review
        again. There the deviation is updated for both signs of the
        difference and the sign selects the result, which takes the compare
        out of the chain.
-     - sign-off's setup and the stage-balance check on release-d: setup
-       +0.171 ns at the slow corner, spread 0.938 ns
+     - sign-off's setup and the stage-balance check on release-e, the
+       layout of release 1.0: setup +0.171 ns at the slow corner, spread
+       0.938 ns
    * - R7
      - serious
      - An SRAM clock on a gated leaf saw no access edge, and on a free leaf

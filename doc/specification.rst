@@ -104,16 +104,16 @@ routing. A stage with far more slack than the others gives up a register
 rather than keep it idle. The latency from the input register to the tagged
 output must be exactly 10 cycles on the RTL and on the final netlist.
 
-The figures below were measured on route-s6b, the routed layout of the frozen
-RTL. The balance is the worst setup slack of each group at the slow corner on
+The figures below were measured on release-e, the layout of release 1.0.
+The balance is the worst setup slack of each group at the slow corner on
 extracted parasitics.
 
 =================================== ========================================= =========
 Figure                              Value                                     Run
 =================================== ========================================= =========
-Stage balance, spread               0.842 ns (ratio +0.618, range +0.638,     route-s6b
-                                    background -0.204 ns)
-Latency, input register to tagged   10 cycles on the final netlist            route-s6b
+Stage balance, spread               0.938 ns (ratio +0.928, range +1.109,     release-e
+                                    background +0.171 ns)
+Latency, input register to tagged   10 cycles on the final netlist            release-e
 output
 =================================== ========================================= =========
 
@@ -264,29 +264,42 @@ register a buffer beside it.
 The global-route stage is meant to give every clock net that drives only
 buffers and clock gates double width and spacing on Metal5 and TopMetal1.
 It picks the nets by their signal type, and the tree stage leaves its nets
-typed as signals, so in route-s6b, release-a and release-b the rule was given to no
-net and the whole tree is routed at the default width. The limits are 2.7 ns of insertion delay
+typed as signals, so in route-s6b and in release-a to release-e the rule was
+given to no net and the whole tree is routed at the default width. The limits are 2.7 ns of insertion delay
 and 0.6 ns of skew over every register and SRAM clock pin at the slow corner,
 to match the neighbouring blocks. The plan is 2.3 ns and 0.4 ns.
 
-The tree of release-b, the layout of the release, was checked after the
+The tree of release-e, the layout of release 1.0, was checked after the
 clock-tree stage, on placement parasitics at the slow corner, over 5,280
-register and 8 SRAM clock pins:
+register and 8 SRAM clock pins (``make check-clock-tree`` with ``ROUTED_DB``
+set to the clock-tree stage's database):
 
 =================================== =============================== ===========
 Figure                              Value                           Run
 =================================== =============================== ===========
-Trunk points (um)                   root (26, 30), (807, 30),       release-b
+Trunk points (um)                   root (26, 30), (807, 30),       release-e
                                     (1489, 129), centre (1489, 910)
-Loads of ``clk`` by trunk point     296 on the spur at the root,    release-b
+Loads of ``clk`` by trunk point     296 on the spur at the root,    release-e
                                     505 at the centre
-Clock buffers and inverters         1,389                           release-b
-Clock gates                         140                             release-b
-Insertion delay                     2.619 ns                        release-b
-Skew                                0.269 ns                        release-b
+Clock buffers and inverters         1,389                           release-e
+Clock gates                         140                             release-e
+Insertion delay                     2.619 ns                        release-e
+Skew                                0.269 ns                        release-e
 =================================== =============================== ===========
 
-The figures on extracted wires are kept in the release record.
+On extracted wires at the slow corner (+12% capacitance) the routed tree of
+release-b had 0.892 ns of skew: the branches near the root came out faster
+than estimated. The ECO stage delays each clock leaf that arrives more than
+0.5 ns ahead of the latest register with a buffer ahead of its driver, and
+gives early SRAM clock pins up to four buffers. The tree as built:
+
+=================================== =============================== ===========
+Figure                              Value                           Run
+=================================== =============================== ===========
+Clock buffers and inverters         1,710                           release-e
+Insertion delay, extracted          2.365 ns                        release-e
+Skew, extracted                     0.512 ns                        release-e
+=================================== =============================== ===========
 
 Reset and DFT
 -------------
@@ -349,16 +362,16 @@ original output net (``background.banks[0].memory.selected$_DFF_PN0__clone1``).
 =================================== ================================ ===========
 Figure                              Value                            Run
 =================================== ================================ ===========
-Registers cloned                    107 (fanout 64, setting 31,      release-b
+Registers cloned                    107 (fanout 64, setting 31,      release-e
                                     advance 2, worst path 10)
-Clones                              132 (94 registers with one,      release-b
+Clones                              132 (94 registers with one,      release-e
                                     one with two, 12 with three)
-Flip-flops on the chains            5,280 (eight chains of 660)      release-b
+Flip-flops on the chains            5,280 (eight chains of 660)      release-e
 =================================== ================================ ===========
 
-Every clone of release-b is listed, with the worst setup slack of its loads
+Every clone of release-e is listed, with the worst setup slack of its loads
 before and after cloning and after placement repair, in the run record
-"Register clones of run release-b".
+"Register clones of run release-e".
 
 Floorplan
 ---------
@@ -439,10 +452,10 @@ run are these:
 =========================== ====================== ===========
 Figure                      Value                  Run
 =========================== ====================== ===========
-Flip-flops                  5,148                  release-b
-Cells, with scan            617,801 um2            release-b
-SRAMs                       2,111,569 um2          release-b
-Starting utilization        51.97%                 release-b
+Flip-flops                  5,148                  release-e
+Cells, with scan            617,801 um2            release-e
+SRAMs                       2,111,569 um2          release-e
+Starting utilization        51.97%                 release-e
 =========================== ====================== ===========
 
 Power
@@ -484,7 +497,8 @@ other crossings changes the feed points and needs the analysis again.
 ================================== =================== ===========
 Figure                             Value               Run
 ================================== =================== ===========
-Static drop, worse rail            0.127% (1.38 mV)    signoff-s6b
+Power, workload, slow corner       20.7 mW             release-e
+Static drop, worse rail            0.133% (1.44 mV)    release-e
 ================================== =================== ===========
 
 Interfaces and timing budgets

@@ -311,3 +311,21 @@ figure.
      - 0
      - 736,750
      - release-1.0.rst
+   * - release-e
+     - 335463b
+     - release 1.0: make signoff from a clean clone with an empty build, SIGNOFF PASS, 29 pass, own checks pass; then --release, 30 pass
+     - 0.171
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 736,750
+     - release-1.0.rst
+
+Probes beside the runs
+----------------------
+
+``make check-antenna-strict`` (scripts/README.rst) read the final GDS of
+release-d in 14 min 51 s and that of release-e in 13 min 39 s, on 4 threads,
+with the same result: PASS, worst ratio 206.8 against the probe's limit of
+220, on three SRAM data-pin gates (release-1.0.rst).

@@ -77,7 +77,8 @@ its loads. Stitching follows, so every clone is on a chain. On place-s6b's
 netlist it made 121 clones of 94 registers and took the placed WNS from
 -0.047 to -0.022 ns (TNS -0.608 to -0.255 ns); sign-off's equiv, rtl and
 structure checks passed on that placement, and the scan shift check passed.
-The clones of the release run are listed in "Register clones of run release-b".
+The clones of the release run are listed in "Register clones of run release-e";
+release-b made the same clones.
 
 Global routing with all three
 -----------------------------
@@ -127,3 +128,6 @@ and leaf delays, sign-off passed setup at +0.171 ns at the slow corner and
 hold at +0.058 ns at the fast corner, and the stage-balance check read
 background +0.171 ns, ratio +0.928 ns and range +1.109 ns (see the release
 record).
+
+release-e, a ``make signoff`` from an empty build folder at commit 335463b,
+gave the same figures and is release 1.0.

@@ -7,6 +7,10 @@ That runs every stage from synthesis to the GDS, writes and reads back the
 hand-off views, runs the whole sign-off with ``--record`` and the project's
 own checks beside it.
 
+Release 1.0 is run release-e at commit 335463b, the last section of this
+record. The runs before it (release-a to release-d) are kept below in order,
+since each decided a change to the flow.
+
 First attempt, release-a
 ------------------------
 
@@ -244,3 +248,135 @@ It notes that the kit's extra DRC rules were not run, since the release
 has over 10,000 cells. That run, like release-d, rests on release-b's stages up to detailed
 routing, so the clean rebuild of f0f6be6 from an empty build folder is
 still to be made.
+
+Release run, release-e
+----------------------
+
+Commit 335463b, started at 11:51 from a clean clone of main with build/ a
+link to a new, empty folder under /var/cache, on 8 threads. The pending list
+was empty, and the sign-off run's lock check found the locked limits
+unchanged.
+``make signoff`` ran every stage from synthesis on and ended at 14:07, after
+2 h 15 min 53 s (399% of a core on average, 5.8 GB at most). ``signoff run
+signoff/tdu.toml --release --out build/signoff/release`` followed on the same
+build and took 13 min 11 s, so the release took 2 h 29 min in all.
+
+================================== =========================== ==========
+Stage                              Result                      Wall time
+================================== =========================== ==========
+synthesis to power grid            38,673 cells, utilization   1 min
+                                   51.97%
+global placement, clones, chains   8 chains of 660             2 min
+placement repair                   -0.011 ns, TNS -0.075 ns    6 min
+clock tree                         -0.004 ns, hold +0.086 ns   2 min
+                                   fast
+global route                       no overflow, 15 rounds      1 min
+repair on the global routes        -0.453 ns, TNS -7.299 ns,   6 min
+                                   hold +0.093 ns fast
+detailed route                     0 violations, antennas      71 min
+                                   repaired
+ECO on extracted wires             setup +0.171 ns, hold       11 min
+                                   +0.044 ns fast
+fill, GDS, views, read-back        no TopMetal2 shape          4 min
+sign-off, own checks beside it     SIGNOFF PASS, 29 checks     31 min
+================================== =========================== ==========
+
+Every stage up to detailed routing gave release-b's figures, and the ECO
+stage release-d's::
+
+    routed, extracted: setup slow -0.156 ns (total -0.422), hold slow 0.019 ns, hold fast -0.054 ns
+    repaired: setup slow 0.147 ns (total 0.000), hold slow 0.232 ns, hold fast 0.045 ns
+    eco, extracted: setup slow 0.171 ns (total 0.000), hold slow 0.228 ns, hold fast 0.044 ns
+
+The final netlist (build/views/tdu.v) is the same file as release-d's, the
+slow corner's SPEF differs from it only in the date of its header, and the
+GDS has the same 6,460,411 records, of which only the dates of the library
+and of its structures differ. Detailed routing took 71 minutes against
+57 minutes in release-b, for the same result. The layout picture written by
+``make route-image`` from release-e is the same file as release-d's, and
+``make clone-table RUN=release-e`` wrote the same clone table as release-b,
+with the run's name changed.
+
+Sign-off ended SIGNOFF PASS at ``tdu`` with 29 checks passed; frozen,
+rebuilt, levels and faults had nothing to judge, and record wrote
+runs/signoff.csv, which came out the same as the committed file::
+
+    PASS  slack        36 of 36 items passed, 130 s
+    PASS  electrical   19 of 19 items passed, 125 s
+    PASS  lvs          10 of 10 items passed, 795 s
+    PASS  drc          3 of 3 items passed, 1869 s
+    SIGNOFF PASS tdu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The ``--release`` run then passed with 30 checks, record comparing the
+figures with that runs/signoff.csv (17 of 17)::
+
+    PASS  drc          3 of 3 items passed, 774 s
+    PASS  lvs          10 of 10 items passed, 788 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed on the layout, and each failed on its bad input:
+
+============= ======================================================= ======
+Check         Result                                                  Verdict
+============= ======================================================= ======
+utilization   51.97% of 5,251,354 um2                                 pass
+four-state    no control output X or Z from the first cycle of reset  pass
+latency       10 cycles on the final netlist, bench passed            pass
+scan shift    8 chains of 660, each through exactly its length,       pass
+              with ``rst_n`` at 0 and at 1, on the placed database
+clock tree    insertion delay 2.365 ns, skew 0.512 ns, extracted      pass
+stage balance ratio +0.928, range +1.109, background +0.171 ns,       pass
+              spread 0.938 ns
+TopMetal2     no shape in the GDS                                     pass
+============= ======================================================= ======
+
+At commit 335463b the scan-shift check read the placed database, ahead of
+the tree, the repairs and the ECO stage. It now reads the final database,
+with the filler cells left out of the netlist that it simulates; run so on
+release-e's final database after the release, it passed with the same eight
+chains of 660, and failed on chain 3 cut, as it must.
+
+The views, read back in fresh sessions by ``make views-check``:
+
+====== ============ ============ ============ ============
+Corner Setup, func  Hold, func   Setup, shift Hold, shift
+====== ============ ============ ============ ============
+slow   +0.171 ns    +0.228 ns    +9.364 ns    +0.228 ns
+typ    +2.612 ns    +0.147 ns    +9.498 ns    +0.147 ns
+fast   +3.174 ns    +0.061 ns    +9.572 ns    +0.061 ns
+====== ============ ============ ============ ============
+
+Figures against the README's table, which gave release-d's before this run:
+
+============================== ================== ================== ======
+Figure                         README (release-d) release-e          Moved
+============================== ================== ================== ======
+setup, func, slow corner       +0.171 ns          +0.171 ns          0
+hold, fast corner              +0.058 ns          +0.058 ns          0
+clock insertion delay, skew    2.365, 0.512 ns    2.365, 0.512 ns    0
+stage balance spread           0.938 ns           0.938 ns           0
+power, workload, slow corner   20.7 mW            20.7 mW            0
+static drop, worse rail        0.133%             0.133%             0
+cell area                      736,750 um2        736,750 um2        0
+wire length                    3.15 m             3.15 m             0
+starting utilization           51.97%             51.97%             0
+logic cells (``make cells``)   31,595             31,595             0
+placed setup, ideal clock      -0.011 ns          -0.011 ns          0
+global route                   15 rounds, 1 min   15 rounds, 1 min   0
+                               4 s                3 s
+DRC time                       32 min             31 min             -
+============================== ================== ================== ======
+
+No figure moved. What went unchecked: the SRAMs' insides (black boxes to DRC
+and LVS), metal density and fill, the kit's extra DRC rules (the
+``--release`` run leaves them out above 10,000 cells), glitch power, and the
+scan mode beyond the chains' shift (equivalence compares with ``scan_en`` at
+0 and leaves the ``scan_out`` ports out).
+
+The antenna probe ``make check-antenna-strict`` (scripts/README.rst), run
+beside the release on its GDS in 13 min 39 s, passed: three SRAM data-pin
+gates read over the rule's 200 without credit for diodes that only a higher
+metal joins: 206.8 and 205.7 on ``A_DIN[32]`` of banks 0 and 1 (one net)
+and 200.8 on ``A_DIN[45]`` of bank 0, each routed up to Metal5. Sign-off's
+antenna check passed.

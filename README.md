@@ -10,25 +10,41 @@ eight 1024x64 SRAMs.
 
 ![routed tdu](runs/route.png)
 
-The picture is release 1.0, the routed design of run release-d
+The picture is release 1.0, the routed design of run release-e
 (`make route-image`): the two SRAM strips at the west and east edges with
 their channels, the logic between them and the wires that cross from the
 channels to the centre.
 
 ## Status
 
-Release 1.0 is the layout of run release-d at commit f0f6be6. Its whole
-sign-off run, started by `make signoff`, ends in SIGNOFF PASS at `tdu`, and
-every project check passes on the same layout (runs/release-1.0.rst). The
-pending list is empty.
+Release 1.0 is run release-e at commit 335463b. One `make signoff` from a
+clean clone, with build/ a link to a new, empty folder, built every stage
+from synthesis to the GDS and the hand-off views on 8 threads in 2 h 16 min,
+and its whole sign-off run ended in SIGNOFF PASS at `tdu` with 29 checks
+passed, writing runs/signoff.csv with `--record`. Every project check passes
+on the same layout. `signoff run signoff/tdu.toml --release` then passed
+with 30 checks, the record within 2% (runs/release-1.0.rst). The pending
+list is empty. Closed: the stage-5 setup miss, the register clones, the
+release and its hand-off views. Open: nothing that sign-off or the project's
+checks judge; what they leave unchecked is listed below the table. Known
+weaknesses of the flow, left as they are in release 1.0:
 
-One condition of a clean release is not met. release-d did not start from an
-empty build folder: make took the stages up to detailed routing from
-release-b, a `make signoff` from an empty build at commit 714e469, because
-their inputs are unchanged in content at f0f6be6, and rebuilt the ECO stage,
-fill, the GDS, the views and sign-off. A `make signoff` from an empty build
-at f0f6be6 has not been made. The sign-off command's `--release` run on
-release-d's build passed, with 30 checks and the record within 2%.
+- The clock tree is balanced on placement estimates and misses its skew
+  limit once extracted (0.892 ns in release-b); the ECO stage brings it to
+  0.512 ns by delaying 307 early leaves. Why the routed branches near the
+  root are faster than estimated was not traced branch by branch.
+- The trunk's double-width routing rule matches no net, since the tree's
+  nets are typed as signals, so the trunk routes at the default width
+  (doc/specification.rst, the clock tree).
+- Repair on the global routes ends at -0.453 ns behind rebuffer chains on
+  the cluster unit's paths; the ECO stage on extracted wires recovers them.
+- Detailed routing took 57 and 71 minutes for the same result in release-b
+  and release-e.
+
+release-e gave the same figures as release-d, the first layout to pass
+(commit f0f6be6), which had taken the stages up to detailed routing from
+release-b's build: its final netlist is the same file, and its GDS differs
+only in the dates that it carries.
 
 The stage-5 setup miss of the earlier layout (signoff-s6b, -0.204 ns) was
 closed by three changes, each judged at placement or global route
@@ -53,34 +69,42 @@ their slew limit, and its clock skew was 0.892 ns against 0.6 ns. The ECO
 stage now buffers such SRAM pins in their own channel and delays the early
 clock leaves (release-c and release-d).
 
-The figures below are from the runs named in each row.
+The figures below are from the runs named in each row; release-e is the
+release.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice-pair cycles (bench workload) | at most 8,200 | 8,196 | bench `test=workload` | 1b11c0f |
-| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-d, `make check-latency` | f0f6be6 |
-| Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,595 logic cells (38,673 with buffers and ties) | release-a, `make cells` | 88bc9ed |
-| SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-a | 88bc9ed |
-| Starting utilization | 52% | 51.97% | release-a | 88bc9ed |
-| Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-a | 88bc9ed |
-| Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.011 ns, TNS -0.075 ns | release-b (placement of release-d) | 714e469 |
-| Global route | no overflow | none, 15 rounds, 1 min 4 s | release-b | 714e469 |
-| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.938 ns (+0.928, +1.109, +0.171 ns), extracted | release-d | f0f6be6 |
-| Setup, routed, every corner and mode | no negative slack | +0.171 ns, func at the slow corner | release-d | f0f6be6 |
-| Hold, routed, every corner and mode | no negative slack | +0.058 ns at the fast corner | release-d | f0f6be6 |
-| Clock insertion delay and skew | 2.7 ns and 0.6 ns | 2.365 ns and 0.512 ns, extracted | release-d, `make check-clock-tree` | f0f6be6 |
-| DRC and LVS, kit decks | clean | both pass, DRC 32 minutes | release-d | f0f6be6 |
-| Power, workload at the slow corner | 40 to 60 mW planned | 20.7 mW | release-d | f0f6be6 |
-| Static IR drop | 3% per rail | 0.133% (1.44 mV) on the worse rail | release-d | f0f6be6 |
+| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-e, `make check-latency` | 335463b |
+| Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,595 logic cells (38,673 with buffers and ties) | release-e, `make cells` | 335463b |
+| SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-e | 335463b |
+| Starting utilization | 52% | 51.97% | release-e | 335463b |
+| Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-e | 335463b |
+| Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.011 ns, TNS -0.075 ns | release-e | 335463b |
+| Global route | no overflow | none, 15 rounds, 1 min 3 s | release-e | 335463b |
+| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.938 ns (+0.928, +1.109, +0.171 ns), extracted | release-e | 335463b |
+| Setup, routed, every corner and mode | no negative slack | +0.171 ns, func at the slow corner | release-e | 335463b |
+| Hold, routed, every corner and mode | no negative slack | +0.058 ns at the fast corner | release-e | 335463b |
+| Clock insertion delay and skew | 2.7 ns and 0.6 ns | 2.365 ns and 0.512 ns, extracted | release-e, `make check-clock-tree` | 335463b |
+| DRC and LVS, kit decks | clean | both pass, DRC 31 minutes (13 in the `--release` run) | release-e | 335463b |
+| Power, workload at the slow corner | 40 to 60 mW planned | 20.7 mW | release-e | 335463b |
+| Static IR drop | 3% per rail | 0.133% (1.44 mV) on the worse rail | release-e | 335463b |
 | Bench, coverage, mutants | all pass, 90%, 85% and 70% | pass, 30 of 30 and 20 of 20 | `make test` | 1b11c0f |
-| Scan chains | 8 chains of at most 800 | 8 of 660 with the clones, shift passes | release-d, `make check-scan-shift` | f0f6be6 |
-| TopMetal2 | nothing drawn | no shape in the GDS | release-d | f0f6be6 |
-| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 60 ps at the typical corner | release-d | f0f6be6 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | release-d | f0f6be6 |
-| CI (`.ci/run`) in a fresh clone | about 20 minutes | 3 min 43 s, test and flow side by side | fresh clone | f0f6be6 |
+| Scan chains | 8 chains of at most 800 | 8 of 660 with the clones, shift passes | release-e, `make check-scan-shift` | 335463b |
+| TopMetal2 | nothing drawn | no shape in the GDS | release-e | 335463b |
+| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 60 ps at the typical corner | release-e | 335463b |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30 | release-e | 335463b |
+| CI (`.ci/run`) in a fresh clone | about 20 minutes | 3 min 19 s, test and flow side by side | CI of 335463b | 335463b |
 
 Figures that rest on a model alone (the SRAMs' Liberty and the kit's
-typical-only data) are estimates, and DRC reads each SRAM as a black box.
+typical-only data) are estimates. Left unchecked: the SRAMs' insides (DRC
+and LVS read each SRAM as a black box), metal density and fill, which the
+chip adds, the kit's extra DRC rules (the `--release` run leaves them out
+above 10,000 cells), glitch power, and the scan mode beyond the chains'
+shift. Three SRAM data-pin gates read an antenna ratio of 200.8 to 206.8
+against the rule's 200 when diodes that only a higher metal joins get no
+credit (`make check-antenna-strict`, release-e); sign-off's antenna check
+passes them.
 
 ## Using it
 
@@ -111,10 +135,12 @@ hand-off views into build/views (GDS, LEF abstract, Liberty and SPEF for
 each corner in a session of its own, final netlist, an SDC for each mode),
 reads them back in a fresh session for each corner and mode, and runs the
 whole sign-off with `--record` and the project's own checks beside it on the
-final netlist and the slow corner's SPEF. It takes about three hours on 8
-threads. `make own-checks` and
-`make own-faults` run the project's own checks and show each one failing on
-its bad input. `make cases` regenerates the bench vectors from the model.
+final netlist and the slow corner's SPEF. It took 2 h 16 min on 8 threads in
+release-e. `make own-checks` and `make own-faults` run the project's own
+checks and show each one failing on its bad input; `make
+check-antenna-strict` is a probe of the final GDS beside them
+(scripts/README.rst). `make cases` regenerates the bench vectors from the
+model.
 
 ## Layout of the repository
 
