@@ -60,7 +60,12 @@ where ``$R`` is release-e's ``build/flow`` folder and ``TRACE_SINKS`` names
     CHECK_DB=$R/5_route.odb CHECK_SPEF=$R/5_route.slow.spef TRACE_OUT=/var/cache/tdu-trace/5_route.csv \
         openroad -no_init -threads 4 -exit scripts/clock_trace.tcl
 
-Each run takes 10 to 20 s. All three trace the same 5,288 sinks (5,280
+The summary, the table per branch, the correlations and the branches of
+the earliest sinks below are printed by::
+
+    python3 scripts/clock_trace_compare.py /var/cache/tdu-trace/4_cts.csv /var/cache/tdu-trace/5_route.csv
+
+Each trace takes 10 to 20 s. All three trace the same 5,288 sinks (5,280
 registers and 8 SRAMs), and on every sink the traced sum equals the
 arrival to within 1 ps.
 
@@ -72,7 +77,7 @@ Figure                             4_cts, x1.00  4_cts, x1.12     5_route
 =================================  ============  ===============  ==========
 Latest sink                        2.619 ns      2.698 ns         2.365 ns
 Earliest sink                      2.350 ns      2.477 ns         1.472 ns
-Skew                               0.269 ns      0.221 ns         0.893 ns
+Skew                               0.269 ns      0.220 ns         0.893 ns
 Mean arrival                       -             2.573 ns         1.957 ns
 Mean wire delay per sink           -             0.538 ns         0.168 ns
 Mean cell delay per sink           -             2.034 ns         1.789 ns
@@ -216,6 +221,9 @@ The fast corner was not traced. Neither were ``5_1_grt`` (global routes)
 and ``6_final`` (after the ECO stage). The extraction's resistance was
 compared only with the tech LEF's sheet resistance, not with the kit's own
 extraction. No change was made to the flow, so the effect of the fixes
-above is unknown. The per-branch means, the correlations and the per-net
-delays were computed by joining the two CSV files by sink, with a short
-script that is not kept in the repository.
+above is unknown. The table of long inner nets is not printed by a
+committed script: its capacitance, length and layers are from the trace's
+``report_net`` and ``report_wire_length`` lines, its delays from the
+expanded paths, and its resistance is the sum of each net's ``*RES``
+entries in the SPEF. The rules on the trunk nets were read with
+``getNonDefaultRule`` in a session of its own.
