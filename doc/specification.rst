@@ -261,11 +261,14 @@ balanced with their capture registers this way. After routing, the ECO stage
 gives each SRAM clock pin that arrives more than 0.45 ns ahead of the latest
 register a buffer beside it.
 
-The global-route stage is meant to give every clock net that drives only
-buffers and clock gates double width and spacing on Metal5 and TopMetal1.
-It picks the nets by their signal type, and the tree stage leaves its nets
-typed as signals, so in route-s6b and in release-a to release-e the rule was
-given to no net and the whole tree is routed at the default width. The limits are 2.7 ns of insertion delay
+The tree stage gives the four trunk nets (from the root through the two
+trunk points to the centre) double width and spacing on Metal5 and
+TopMetal1 (``clock_trunk_ndr``). The global-route stage is meant to give the
+same to every clock net that drives only buffers and clock gates, but it
+picks the nets by their signal type, and the tree stage leaves its nets
+typed as signals, so that second rule is given to no net. In release-e the
+trunk nets were routed on Metal2 and Metal3, where their rule sets nothing,
+so the whole tree is routed at the default width (runs/clock_trace.rst). The limits are 2.7 ns of insertion delay
 and 0.6 ns of skew over every register and SRAM clock pin at the slow corner,
 to match the neighbouring blocks. The plan is 2.3 ns and 0.4 ns.
 

@@ -30,12 +30,16 @@ checks judge; what they leave unchecked is listed below the table. Known
 weaknesses of the flow, left as they are in release 1.0:
 
 - The clock tree is balanced on placement estimates and misses its skew
-  limit once extracted (0.892 ns in release-b); the ECO stage brings it to
-  0.512 ns by delaying 307 early leaves. Why the routed branches near the
-  root are faster than estimated was not traced branch by branch.
-- The trunk's double-width routing rule matches no net, since the tree's
-  nets are typed as signals, so the trunk routes at the default width
-  (doc/specification.rst, the clock tree).
+  limit once extracted (0.892 ns in release-b); the ECO stage
+  brings it to 0.512 ns by delaying 307 early leaves. A trace of every sink
+  (runs/clock_trace.rst) puts the cause in the estimate's clock wire
+  resistance, three to five times the extracted one: branches balanced by
+  long wires arrive up to 1.07 ns early once routed. The fix in the tree
+  stage has not been tried.
+- The trunk nets carry a double-width rule on Metal5 and TopMetal1 but are
+  routed on Metal2 and Metal3, and the global-route stage's rule for the
+  inner clock nets matches no net, so the whole tree routes at the default
+  width (doc/specification.rst, the clock tree).
 - Repair on the global routes ends at -0.453 ns behind rebuffer chains on
   the cluster unit's paths; the ECO stage on extracted wires recovers them.
 - Detailed routing took 57 and 71 minutes for the same result in release-b
