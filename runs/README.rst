@@ -329,3 +329,9 @@ Probes beside the runs
 release-d in 14 min 51 s and that of release-e in 13 min 39 s, on 4 threads,
 with the same result: PASS, worst ratio 206.8 against the probe's limit of
 220, on three SRAM data-pin gates (release-1.0.rst).
+
+``scripts/clock_trace.tcl`` traced every clock sink of release-e through the
+tree stage's database on placement estimates and through the routed
+database on its slow-corner SPEF, and ``scripts/clock_trace_compare.py``
+joined the two: the routed skew of 0.893 ns comes from the estimate's clock
+wire resistance (clock_trace.rst).

@@ -7,13 +7,18 @@ source scripts/slow_corner.tcl
 # compared with the extracted wires.
 if {[info exists ::env(SCALE_ESTIMATES)] && $::env(SCALE_ESTIMATES) eq "1"} {
     set channel [open $platform/setRC.tcl]
+    set scaled 0
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^set_(layer|wire)_rc (-layer \S+|-signal|-clock) -resistance (\S+) -capacitance (\S+)} \
                  $line -> kind target resistance capacitance]} {
             set_${kind}_rc {*}$target -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
+            incr scaled
         }
     }
     close $channel
+    if {$scaled == 0} {
+        check_failed $check_name "no wire or layer RC found in $platform/setRC.tcl to scale"
+    }
     if {![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq ""} {
         estimate_parasitics -placement
     }
