@@ -504,6 +504,40 @@ Power, workload, slow corner       20.7 mW             release-e
 Static drop, worse rail            0.133% (1.44 mV)    release-e
 ================================== =================== ===========
 
+Release-e draws about half of the plan's lower bound, and most of the
+difference lies in the SRAMs. The workload runs three slice pairs in 24,606
+cycles, and the first of them learns, so it writes without reading. The
+eight SRAMs see 16,384 reads and 24,576 writes, which is 1.66 accesses a
+cycle (0.67 reads and 1.00 write) against the plan's one read and one write
+in every cycle. Each SRAM is clocked in 21% of the cycles. At the slow
+corner's 68 pJ a read and 86 pJ a write these accesses take 13.5 mW, yet
+the power check gives the SRAMs 1.96 mW. The check weighs the energy of
+each ``A_CLK`` edge by how long each enable state lasts over the whole run
+(``A_MEN`` high 21% of the time, ``A_WEN`` 12% and ``A_REN`` 8%), as if the
+enables were independent of one another and of the clock. Because the clock
+gate passes only the edges at which the SRAM is accessed, that weighting
+counts about 0.6 mW of the 13.5 mW. Counted at every edge, the block would
+draw about 33.6 mW. Sign-off records the lower figure.
+
+The logic and the clock draw the other 18.7 mW, against the 21 to 41 mW
+that the plan left for them. The workload keeps most registers still. Of
+the 5,280 registers, 3,932 sit behind clock gates and see 0.033 clock
+edges a cycle on average, and register outputs toggle 0.047 times a cycle
+on average. Most of this power is therefore in the free-running part of the
+clock, 5.58 mW in the 698 tree buffers that pass every edge and 6.13 mW in
+the 1,348 registers on the ungated clock. The power check divides the total
+as follows:
+
+================================== =================== ===========
+Group                              Power               Run
+================================== =================== ===========
+Clock network, buffers and gates   6.26 mW             release-e
+Registers                          7.13 mW             release-e
+Combinational cells                5.31 mW             release-e
+SRAMs                              1.96 mW             release-e
+Total, with 0.09 mW of leakage     20.66 mW            release-e
+================================== =================== ===========
+
 Interfaces and timing budgets
 -----------------------------
 

@@ -48,22 +48,22 @@ sink_slew          Late rising slew at the pin (ns)
 path               Each net and cell with its delay, from the port down
 =================  ==========================================================
 
-The three traces were produced from ``/work/main`` with these commands,
-where ``$R`` is release-e's ``build/flow`` folder and ``TRACE_SINKS`` names
-``background.banks[1].memory.selected$_DFF_PN0_/CLK`` and
-``input_stage.s0_data[19]$_DFF_P_/CLK``::
+The three traces are run from the repository root on release-e's build,
+whose stage databases lie in ``build/flow``. ``TRACE_SINKS`` names the two
+sinks whose clock paths are shown below::
 
-    CHECK_DB=$R/4_cts.odb SCALE_ESTIMATES=1 TRACE_OUT=/var/cache/tdu-trace/4_cts.csv \
+    export TRACE_SINKS='background.banks[1].memory.selected$_DFF_PN0_/CLK input_stage.s0_data[19]$_DFF_P_/CLK'
+    CHECK_DB=build/flow/4_cts.odb SCALE_ESTIMATES=1 TRACE_OUT=build/trace/4_cts.csv \
         openroad -no_init -threads 4 -exit scripts/clock_trace.tcl
-    CHECK_DB=$R/4_cts.odb TRACE_OUT=/var/cache/tdu-trace/4_cts_unscaled.csv \
+    CHECK_DB=build/flow/4_cts.odb TRACE_OUT=build/trace/4_cts_unscaled.csv \
         openroad -no_init -threads 4 -exit scripts/clock_trace.tcl
-    CHECK_DB=$R/5_route.odb CHECK_SPEF=$R/5_route.slow.spef TRACE_OUT=/var/cache/tdu-trace/5_route.csv \
+    CHECK_DB=build/flow/5_route.odb CHECK_SPEF=build/flow/5_route.slow.spef TRACE_OUT=build/trace/5_route.csv \
         openroad -no_init -threads 4 -exit scripts/clock_trace.tcl
 
 The summary, the table per branch, the correlations and the branches of
 the earliest sinks below are printed by::
 
-    python3 scripts/clock_trace_compare.py /var/cache/tdu-trace/4_cts.csv /var/cache/tdu-trace/5_route.csv
+    python3 scripts/clock_trace_compare.py build/trace/4_cts.csv build/trace/5_route.csv
 
 Each trace takes 10 to 20 s. All three trace the same 5,288 sinks (5,280
 registers and 8 SRAMs), and on every sink the traced sum equals the

@@ -22,7 +22,7 @@ and span-limited leaves, and the new global-route adjustments), started at
 ================================== =========================== ==========
 Stage                              Result                      Wall time
 ================================== =========================== ==========
-synthesis                          38,673 cells                1 min
+synthesis                          38,665 cells, 8 SRAMs       1 min
 floorplan, scan, power grid        utilization 51.97%          11 s
 global placement, clones, chains   110 registers, 135 clones,  2 min
                                    chains of 661 and 656
@@ -264,8 +264,8 @@ build and took 13 min 11 s, so the release took 2 h 29 min in all.
 ================================== =========================== ==========
 Stage                              Result                      Wall time
 ================================== =========================== ==========
-synthesis to power grid            38,673 cells, utilization   1 min
-                                   51.97%
+synthesis to power grid            38,665 cells and 8 SRAMs,   1 min
+                                   utilization 51.97%
 global placement, clones, chains   8 chains of 660             2 min
 placement repair                   -0.011 ns, TNS -0.075 ns    6 min
 clock tree                         -0.004 ns, hold +0.086 ns   2 min

@@ -80,7 +80,7 @@ release.
 |---|---|---|---|---|
 | Slice-pair cycles (bench workload) | at most 8,200 | 8,196 | bench `test=workload` | 1b11c0f |
 | Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-e, `make check-latency` | 335463b |
-| Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,595 logic cells (38,673 with buffers and ties) | release-e, `make cells` | 335463b |
+| Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,586 cells without buffers and ties, 38,665 with them, and 8 SRAMs | release-e, sign-off's size check | 335463b |
 | SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-e | 335463b |
 | Starting utilization | 52% | 51.97% | release-e | 335463b |
 | Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-e | 335463b |
@@ -93,12 +93,20 @@ release.
 | DRC and LVS, kit decks | clean | both pass, DRC 31 minutes (13 in the `--release` run) | release-e | 335463b |
 | Power, workload at the slow corner | 40 to 60 mW planned | 20.7 mW | release-e | 335463b |
 | Static IR drop | 3% per rail | 0.133% (1.44 mV) on the worse rail | release-e | 335463b |
-| Bench, coverage, mutants | all pass, 90%, 85% and 70% | pass, 30 of 30 and 20 of 20 | `make test` | 1b11c0f |
+| Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs pass, lines 100% (909 of 909), branches 100% (287 of 287), mutants 30 of 30 and 20 of 20 caught, none surviving | release-e | 335463b |
 | Scan chains | 8 chains of at most 800 | 8 of 660 with the clones, shift passes | release-e, `make check-scan-shift` | 335463b |
 | TopMetal2 | nothing drawn | no shape in the GDS | release-e | 335463b |
 | Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 60 ps at the typical corner | release-e | 335463b |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30 | release-e | 335463b |
 | CI (`.ci/run`) in a fresh clone | about 20 minutes | 3 min 19 s, test and flow side by side | CI of 335463b | 335463b |
+
+The cell counts in the table are sign-off's, on the synthesized netlist:
+the SRAMs are left out, and the one delay cell counts as a buffer.
+`make cells` counts every instance of the same netlist, 38,673 in all and
+31,595 without buffers and ties. Of the 52 mutants that release-e drew,
+two in control logic were replaced by new draws: one was proved to change
+no output, and one was set aside without proof by sign-off's rule for SRAM
+pins and scan mode.
 
 Figures that rest on a model alone (the SRAMs' Liberty and the kit's
 typical-only data) are estimates. Left unchecked: the SRAMs' insides (DRC
