@@ -77,30 +77,30 @@ synth-slots:
 # floorplan, scan replacement and power grid
 .PHONY: floorplan scan pdn
 floorplan: synth
-	$(call stage,2_1_floorplan,flow/setup.tcl flow/floorplan.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/1_synth.hash,\
+	$(call stage,2_1_floorplan,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/floorplan.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/1_synth.hash,\
 	  $(OPENROAD) flow/floorplan.tcl)
 
 scan: floorplan
-	$(call stage,2_2_scan,flow/setup.tcl flow/scan.tcl $(FLOW_BUILD)/2_1_floorplan.hash,\
+	$(call stage,2_2_scan,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/scan.tcl $(FLOW_BUILD)/2_1_floorplan.hash,\
 	  $(OPENROAD) flow/scan.tcl)
 
 pdn: scan
-	$(call stage,2_3_pdn,flow/setup.tcl flow/pdn.tcl $(FLOW_BUILD)/2_2_scan.hash,\
+	$(call stage,2_3_pdn,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/pdn.tcl $(FLOW_BUILD)/2_2_scan.hash,\
 	  $(OPENROAD) flow/pdn.tcl)
 
 # placement: global placement and scan stitching, then repair and detailed
 # placement
 .PHONY: global-place place report image
 global-place: pdn
-	$(call stage,3_1_global_place,flow/setup.tcl flow/place.tcl flow/clone.tcl flow/stitch.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/2_3_pdn.hash,\
+	$(call stage,3_1_global_place,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/place.tcl flow/clone.tcl flow/stitch.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/2_3_pdn.hash,\
 	  $(OPENROAD) flow/place.tcl)
 
 place: global-place
-	$(call stage,3_2_place,flow/setup.tcl flow/repair.tcl flow/ties.tcl flow/clone_slack.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_1_global_place.hash,\
+	$(call stage,3_2_place,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/repair.tcl flow/ties.tcl flow/clone_slack.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_1_global_place.hash,\
 	  $(OPENROAD) flow/repair.tcl && $(OPENROAD) flow/clone_slack.tcl)
 
 report: place
-	$(call stage,3_3_report,flow/setup.tcl flow/report_groups.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_2_place.hash,\
+	$(call stage,3_3_report,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/report_groups.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_2_place.hash,\
 	  $(OPENROAD) flow/report_groups.tcl)
 	@sed -n '/^setup,/,$$p' $(FLOW_BUILD)/3_3_report.log
 

@@ -7,32 +7,32 @@
 PLACED ?= place
 
 cts: $(PLACED)
-	$(call stage,4_cts,flow/setup.tcl flow/summary.tcl flow/cts.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_2_place.hash,\
+	$(call stage,4_cts,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/cts.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/3_2_place.hash,\
 	  $(OPENROAD) flow/cts.tcl)
 
 # global route, which stops on overflow, then repair and antennas on the
 # global routes, then detailed route
 global-route: cts
-	$(call stage,5_1_global_route,flow/setup.tcl flow/summary.tcl flow/global_route.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/4_cts.hash,\
+	$(call stage,5_1_global_route,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/global_route.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/4_cts.hash,\
 	  $(OPENROAD) flow/global_route.tcl)
 
 route-repair: global-route
-	$(call stage,5_2_repair,flow/setup.tcl flow/summary.tcl flow/route_repair.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_1_global_route.hash,\
+	$(call stage,5_2_repair,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/route_repair.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_1_global_route.hash,\
 	  $(OPENROAD) flow/route_repair.tcl)
 
 route: route-repair
-	$(call stage,5_route,flow/setup.tcl flow/summary.tcl flow/route.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_2_repair.hash,\
+	$(call stage,5_route,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/route.tcl flow/trunk_layers.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_2_repair.hash,\
 	  $(OPENROAD) flow/route.tcl)
 
 # repair on the extracted wires, with the changed nets routed again
 eco: route
-	$(call stage,5_3_eco,flow/setup.tcl flow/summary.tcl flow/eco.tcl flow/extract.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_route.hash,\
+	$(call stage,5_3_eco,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/eco.tcl flow/extract.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_route.hash,\
 	  $(OPENROAD) flow/eco.tcl)
 
 # fill, the final database and DEF, and the GDS, which must have nothing on
 # TopMetal2
 finish: eco
-	$(call stage,6_final,flow/setup.tcl flow/summary.tcl flow/finish.tcl flow/stream.sh constraints/tdu_func.sdc $(FLOW_BUILD)/5_3_eco.hash,\
+	$(call stage,6_final,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/finish.tcl flow/stream.sh constraints/tdu_func.sdc $(FLOW_BUILD)/5_3_eco.hash,\
 	  $(OPENROAD) flow/finish.tcl && flow/stream.sh && python3 scripts/no_topmetal2.py $(FLOW_BUILD)/6_final.gds)
 
 # hand-off views: GDS, abstract, netlist, Liberty and SPEF of each corner

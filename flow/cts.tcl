@@ -93,7 +93,7 @@ proc split_groups {pins size {span 1e9}} {
 
 # leaf strength
 # The load is the pins' own capacitance and a wire as long as the half
-# perimeter of their box, at the platform's 0.145 fF/um for clock wires.
+# perimeter of their box, at the fitted clock wire figure.
 # Under 25 fF a buf_4 is used, whose delay there is close to that of a
 # buf_8 on a full leaf.
 proc leaf_cell {pins} {
@@ -113,7 +113,7 @@ proc leaf_cell {pins} {
     }
     set wire [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set load [expr {$load + 1.448e-4 * $wire}]
+    set load [expr {$load + [lindex $::wire_rc_clock 1] * $wire}]
     return [expr {$load < 0.025 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
 }
 
@@ -296,7 +296,11 @@ detailed_placement
 # that aim at the latest sink overshoot it and raise the insertion delay.
 # Each buffer of a chain is inserted next to the sinks, so the last one
 # drives them and is sized as a leaf.
+# The tree's nets are typed as signals here, so the balancing passes give
+# signal nets the clock wire figure too, and the signal figure comes back
+# before repair.
 set_propagated_clock [all_clocks]
+set_corner_rc $wire_rc_clock
 set stage_delay 0.13
 proc sink_arrival {pin} {
     return [get_property $pin arrival_max_rise]
@@ -354,6 +358,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             set stages [lindex $group 0]
             set pins [lsort -unique [lmap {count pin} $group {set pin}]]
             set location [centroid $pins]
+            puts [format "chain: pass %d, %d buffers ahead of %s and %d more, from net %s" $pass $stages \
+                [get_full_name [lindex $pins 0]] [expr {[llength $pins] - 1}] [get_full_name $net]]
             for {set stage 1} {$stage <= $stages} {incr stage} {
                 set cell [expr {$stage == $stages ? [leaf_cell $pins] : "sg13g2_buf_4"}]
                 insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
@@ -367,8 +373,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 detailed_placement
 estimate_parasitics -placement
+check_clock_estimate [clock_estimate_nets]
 report_clock_skew
 write_db $build/4_1_tree.odb
+set_corner_rc
 
 # constraints with the built tree
 # The port budgets follow the mean clock arrival, so the SDC is read again.
@@ -398,11 +406,14 @@ check_supplies
 check_constrained
 
 # trunk rule
-# global_route.tcl gives every inner clock net the rule clock_trunk, which
-# it creates itself, so the trunk's own rule here has another name.
-create_ndr -name clock_trunk_ndr -width {Metal5 *2 TopMetal1 *2} -spacing {Metal5 *2 TopMetal1 *2}
+# The global-route stage keeps the nets with this rule on Metal4 to
+# TopMetal1. Their buffers are fixed, so that no later legalisation moves
+# them and sends their nets back to the router.
+create_ndr -name clock_trunk_ndr -width {Metal4 *2 Metal5 *2 TopMetal1 *2} -spacing {Metal4 *2 Metal5 *2 TopMetal1 *2}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk_ndr -net $net
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    [sta::sta_to_db_inst $driver] setPlacementStatus FIRM
 }
 
 write_db $build/4_cts.odb

@@ -2,32 +2,31 @@ source flow/setup.tcl
 source flow/summary.tcl
 open_stage 4_cts
 
-set ::flow_scan_en_free 1
-set ::clock_tree_built 1
-read_constraints constraints/tdu_func.sdc
-
-# trunk rule
-# Clock nets that drive only buffers and gates, from the port down to the
-# leaves, get double width and spacing on the two thick layers.
-create_ndr -name clock_trunk -width {Metal5 *2 TopMetal1 *2} -spacing {Metal5 *2 TopMetal1 *2}
+# trunk layers
+# The router gives its clock layer range to every inner clock net, which
+# it finds through the SDC, and a range of Metal4 to TopMetal1 would keep
+# the branches from crossing the SRAM strips. The route is therefore made
+# before the SDC is read, with the trunk nets alone typed as clock, and the
+# types are restored afterwards.
 set block [ord::get_db_block]
-set trunk 0
+set trunk {}
+set types {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set inner 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {![regexp {^sg13g2_(buf|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
-            set inner 0
-            break
-        }
-    }
-    if {$inner} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunk
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk_ndr"} {
+        lappend trunk $net
+        dict set types [$net getName] [$net getSigType]
+        $net setSigType CLOCK
+    } elseif {[$net getSigType] eq "CLOCK"} {
+        dict set types [$net getName] CLOCK
+        $net setSigType SIGNAL
     }
 }
-puts "trunk: $trunk clock nets with double width and spacing"
+if {![llength $trunk]} {
+    error "no net carries the trunk rule clock_trunk_ndr"
+}
+puts "trunk: [llength $trunk] nets on Metal4 to TopMetal1: [join [lmap net $trunk {$net getName}] {, }]"
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 
 # layer adjustments
 # Metal2 and Metal3 carry the pin access and the dense local wiring, so the
@@ -44,7 +43,15 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 global_route -congestion_iterations 100 -congestion_report_file $build/5_1_congestion.rpt -verbose
+dict for {name type} $types {
+    [$block findNet $name] setSigType $type
+}
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 write_db $build/5_1_grt.odb
+
+set ::flow_scan_en_free 1
+set ::clock_tree_built 1
+read_constraints constraints/tdu_func.sdc
 
 estimate_parasitics -global_routing
 stage_summary "global route"

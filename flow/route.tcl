@@ -28,5 +28,8 @@ if {![design_is_routed]} {
     error "the design has unrouted nets"
 }
 
+source flow/trunk_layers.tcl
+check_trunk_layers
+
 estimate_parasitics -global_routing
 stage_summary "detailed route"

@@ -27,39 +27,15 @@ set scan_twin {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+source flow/wire_estimates.tcl
+
 # settings that need a linked design
 proc design_settings {} {
-    global platform
-
     # the platform's don't-use list, less sg13g2_slgcp_1, which the RTL instantiates
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-    source $platform/setRC.tcl
+    set_corner_rc
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-    corner_capacitance
-}
-
-# Sign-off extracts 12% more capacitance at the slow corner and 12% less at
-# the fast one, so the platform's estimates are scaled the same.
-proc corner_capacitance {} {
-    global platform
-    set channel [open $platform/setRC.tcl]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set scaled 0
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        foreach line $lines {
-            if {[regexp {^set_(layer|wire)_rc (-layer \S+|-signal|-clock) -resistance (\S+) -capacitance (\S+)} \
-                     $line -> kind target resistance capacitance]} {
-                set_${kind}_rc -corner $corner {*}$target -resistance $resistance \
-                    -capacitance [expr {$capacitance * $scale}]
-                incr scaled
-            }
-        }
-    }
-    if {$scaled != 14} {
-        error "expected 7 wire and layer settings in setRC.tcl, found [expr {$scaled / 2}]"
-    }
 }
 
 proc open_stage {name} {

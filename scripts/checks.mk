@@ -13,6 +13,10 @@ FINAL_GDS ?= $(FLOW_BUILD)/6_final.gds
 PLACED_DB ?= $(FLOW_BUILD)/3_2_place.odb
 FLOORPLAN_DB ?= $(FLOW_BUILD)/2_1_floorplan.odb
 LATENCY_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+WIRE_FIT_DB ?= $(FLOW_BUILD)/5_route.odb
+WIRE_FIT_SPEF ?= $(FLOW_BUILD)/5_route.slow.spef
+WIRE_FIT_RUN ?= $(basename $(notdir $(WIRE_FIT_DB)))
+WIRE_FIT_OUT ?= flow/wire_rc.tcl
 
 # A fault target runs its check on a bad input and passes only when the
 # check fails for the reason given. $(call expect_failure,NAME,COMMAND,REASON)
@@ -30,6 +34,7 @@ endef
 .PHONY: own-checks own-faults check-antenna-strict fault-antenna-strict
 .PHONY: check-clock-tree check-stage-balance check-latency check-scan-shift check-four-state check-topmetal2 check-utilization
 .PHONY: fault-clock-tree fault-stage-balance fault-latency fault-scan-shift fault-four-state fault-topmetal2 fault-utilization
+.PHONY: wire-fit fault-wire-fit
 
 own-checks: check-utilization check-four-state check-latency check-scan-shift check-clock-tree check-stage-balance check-topmetal2
 
@@ -102,3 +107,29 @@ check-antenna-strict:
 fault-antenna-strict:
 	@python3 tests/cases/own/antenna_gds.py $(CHECKS_BUILD)/antenna_strict-fault > /dev/null
 	$(call expect_failure,antenna_strict-fault,scripts/antenna_strict.sh $(CHECKS_BUILD)/antenna_strict-fault/antenna.gds $(CHECKS_BUILD)/antenna_strict-fault,is over 220)
+
+# Wire figures for the placement and global-route estimates, fitted to the
+# extraction of a routed database. Not one of the own checks.
+wire-fit:
+	@mkdir -p $(CHECKS_BUILD)/wire_fit
+	WIRE_FIT_DB=$(WIRE_FIT_DB) WIRE_FIT_CSV=$(CHECKS_BUILD)/wire_fit/nets.csv $(CHECK_OPENROAD) scripts/wire_fit.tcl 2>&1 | $(CHECK_QUIET) | tee $(CHECKS_BUILD)/wire_fit.log
+	python3 scripts/wire_fit.py $(CHECKS_BUILD)/wire_fit/nets.csv $(WIRE_FIT_SPEF) --database $(WIRE_FIT_DB) --run "$(WIRE_FIT_RUN)" --output $(WIRE_FIT_OUT) | tee -a $(CHECKS_BUILD)/wire_fit.log
+
+# a SPEF with a header and no net
+fault-wire-fit:
+	@mkdir -p $(CHECKS_BUILD)/wire_fit-fault
+	@printf '%s\n' net,type,Metal1_um,Metal2_um,Metal3_um,Metal4_um,Metal5_um,TopMetal1_um,TopMetal2_um,Via1,Via2,Via3,Via4,TopVia1,TopVia2,multi_cut_vias,cuts_in_multi,patches,wide_um,virtual_paths,pins \
+	  clk,CLOCK,0,0,36.42,0,0,0,0,1,1,0,0,0,0,0,0,1,0,0,2 > $(CHECKS_BUILD)/wire_fit-fault/nets.csv
+	$(call expect_failure,wire_fit-fault,python3 scripts/wire_fit.py $(CHECKS_BUILD)/wire_fit-fault/nets.csv tests/cases/own/wire_fit_empty.spef,no usable net)
+
+# The tree stage stops when its estimates are not on the fitted clock
+# figure. The same check on the built tree, with the fitted figure and with
+# the platform's.
+TREE_DB ?= $(FLOW_BUILD)/4_1_tree.odb
+.PHONY: check-clock-estimate fault-clock-estimate
+check-clock-estimate:
+	@mkdir -p $(CHECKS_BUILD)
+	CHECK_DB=$(TREE_DB) $(CHECK_OPENROAD) tests/cases/own/clock_estimate.tcl 2>&1 | $(CHECK_QUIET) | tee $(CHECKS_BUILD)/clock_estimate.log
+
+fault-clock-estimate:
+	$(call expect_failure,clock_estimate-fault,CHECK_DB=$(TREE_DB) WIRE_FIGURES=platform $(CHECK_OPENROAD) tests/cases/own/clock_estimate.tcl,not estimated on the fitted clock figure)

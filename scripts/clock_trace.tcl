@@ -1,28 +1,13 @@
 set check_name clock_trace
 source scripts/slow_corner.tcl
 
-# flow's slow-corner capacitance
-# The flow balances the tree with the platform's capacitance scaled by 1.12
-# at the slow corner, so the estimates are scaled the same before they are
-# compared with the extracted wires.
-if {[info exists ::env(SCALE_ESTIMATES)] && $::env(SCALE_ESTIMATES) eq "1"} {
-    set channel [open $platform/setRC.tcl]
-    set scaled 0
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^set_(layer|wire)_rc (-layer \S+|-signal|-clock) -resistance (\S+) -capacitance (\S+)} \
-                 $line -> kind target resistance capacitance]} {
-            set_${kind}_rc {*}$target -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
-            incr scaled
-        }
-    }
-    close $channel
-    if {$scaled == 0} {
-        check_failed $check_name "no wire or layer RC found in $platform/setRC.tcl to scale"
-    }
-    if {![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq ""} {
-        estimate_parasitics -placement
-    }
-    puts [format "%-12s capacitance scaled by 1.12" estimates]
+# clock figure on estimates
+# The tree stage balances with the clock wire figure on every net, since
+# the tree's nets are typed as signals there, so estimates do the same.
+if {![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq ""} {
+    set_fitted_rc {} 1.0 $wire_rc_clock
+    estimate_parasitics -placement
+    puts [format "%-12s fitted clock wire figure on every net" estimates]
 }
 
 if {![info exists ::env(TRACE_OUT)] || $::env(TRACE_OUT) eq ""} {

@@ -19,7 +19,8 @@ if {![file exists $database]} {
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_db $database
-source $platform/setRC.tcl
+source flow/wire_estimates.tcl
+set_fitted_rc {} 1.0
 read_sdc constraints/tdu_func.sdc
 set_propagated_clock [all_clocks]
 
