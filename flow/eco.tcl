@@ -68,9 +68,10 @@ foreach net [$block getNets] {
 # Changed nets are timed on placement estimates, which fall short of the
 # routed wires, so slew and load are repaired with some margin. Repair runs
 # ahead of the incremental route, since inside it the resizer times on the
-# global routes and stops on the nets it has just split (GRT-0703). The
-# setup margin covers the 0.25 ns that route-s6b's repaired paths lost once
-# their changed nets were routed.
+# global routes and stops on the nets it has just split (GRT-0703). Changed
+# nets are timed on placement estimates, which read release-e's routed worst
+# path 0.164 ns better than its extraction, so setup is repaired with a
+# margin of 0.2 ns.
 repair_design -slew_margin 10 -cap_margin 10
 
 # clock skew
@@ -116,7 +117,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
     if {!$delayed} break
 }
 
-repair_timing -setup -setup_margin 0.3 -max_passes 50
+repair_timing -setup -setup_margin 0.2 -max_passes 50
 
 # Setup repair removes buffers, some of them on the SRAM pins, so the
 # electrical limits are repaired once more ahead of hold.

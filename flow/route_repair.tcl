@@ -25,11 +25,12 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 # Legalising after the first round moves some cells far (355 um) and the
-# SRAM address hold comes back, so a second round follows. The setup margin
-# covers what routed wires lost against these estimates in the ECO stage of
-# route-s6b (0.25 ns), so that detailed routing starts with that much slack.
+# SRAM address hold comes back, so a second round follows. On release-e's
+# global routes the fitted figures read the worst 1,000 endpoints 0.32 ns
+# worse than their routed slack at the median, and 5% of them lose more
+# than 19 ps once routed, so a setup margin of 0.05 ns is kept.
 foreach round {1 2} {
-    repair_timing -setup -skip_last_gasp -max_passes 50 -setup_margin 0.25
+    repair_timing -setup -skip_last_gasp -max_passes 50 -setup_margin 0.05
     repair_timing -hold -hold_margin 0.1
     global_route -start_incremental
     detailed_placement

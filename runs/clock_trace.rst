@@ -48,8 +48,10 @@ sink_slew          Late rising slew at the pin (ns)
 path               Each net and cell with its delay, from the port down
 =================  ==========================================================
 
-The three traces are run from the repository root on release-e's build,
-whose stage databases lie in ``build/flow``. ``TRACE_SINKS`` names the two
+The three traces were run with ``scripts/clock_trace.tcl`` as of commit
+1f64bf3, from the repository root on release-e's build, whose stage
+databases lie in ``build/flow``. Later versions of the script estimate with
+the fitted clock wire figure on every net and have no ``SCALE_ESTIMATES``. ``TRACE_SINKS`` names the two
 sinks whose clock paths are shown below::
 
     export TRACE_SINKS='background.banks[1].memory.selected$_DFF_PN0_/CLK input_stage.s0_data[19]$_DFF_P_/CLK'
@@ -142,12 +144,17 @@ clock_branch_net12723     1766  TopMetal1 776, Metal3 704,        0.338   0.295 
 The length is in um, the capacitance in pF, the resistance in ohm and the
 wire delays (estimated and routed) in ns.
 
-The placement estimate uses the platform's clock wire values of 2.49 ohm/um
-and 0.145 fF/um (0.162 fF/um scaled). The routed root net has 0.59 ohm/um
-and 0.089 fF/um, and the tech LEF gives Metal2 0.103 ohm/sq, which is
+The tree stage leaves its nets typed as signals, so the placement estimate
+gives every tree net the platform's signal wire values, 2.07 ohm/um and
+0.173 fF/um (0.194 fF/um scaled), not its clock values of 2.49 ohm/um and
+0.145 fF/um. The root net's estimate, 0.151 pF over 781 um between its
+pins, is 0.193 fF/um. The routed root net has 0.59 ohm/um and
+0.089 fF/um, and the tech LEF gives Metal2 0.103 ohm/sq, which is
 0.52 ohm/um at its 0.20 um width. The estimate's resistance per micron is
-therefore three to five times the extracted one, and its capacitance up to
-1.8 times.
+therefore 2.5 to 4.3 times the extracted one on these long nets, and
+its capacitance up to 2.1 times. On short nets the via stacks at the pins
+(about 20 ohm a cut) carry most of the resistance, so the ratio is lower
+there; the wire fit record gives both parts.
 
 The earliest routed sink, ``background.banks[1].memory.selected``, shows
 the effect on one path. Its branch net ``clock_branch_net12723`` carries the
@@ -182,9 +189,10 @@ buffer, which that net drives.
 Cause
 -----
 
-The tree is balanced on placement estimates whose clock wire resistance is
-three to five times the extracted one. On the long nets of the upper tree
-(the branch nets of up to 1.8 mm, the spur and the trunk) the estimated wire
+The tree is balanced on placement estimates whose wire resistance on the
+long clock nets is 2.5 to 4.3 times the extracted one. On the long nets of
+the upper tree (the branch nets of up to 1.8 mm, the spur and the trunk)
+the estimated wire
 delay is three to six times the routed delay, and the slow slew that the
 estimate predicts at their far ends also inflates the cell that each of them
 drives. Paths whose estimated delay lay in long wires were given fewer
@@ -206,10 +214,12 @@ each side.
 Fix in the tree stage
 ---------------------
 
-None of the following has been tried. The balancing passes in
+None of the following was tried on release-e. The balancing passes in
 ``flow/cts.tcl`` can estimate clock wires with a resistance near the
-routed one (about 0.5 ohm/um) instead of the platform's 2.49 ohm/um, for
-example with a ``set_wire_rc -clock`` of their own before the passes.
+routed one (about 0.5 ohm/um) instead of the signal figure's 2.07 ohm/um.
+Since the tree's nets are typed as signals in that stage, the figure must
+be given to signal nets for the passes, not only through
+``set_wire_rc -clock``.
 Branch nets can also be kept shorter, with a repeater when a branch's loads
 spread over more than about 800 um, so that less of each path depends on
 the wire model. Either change needs a full run to show the routed skew.

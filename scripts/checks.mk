@@ -13,6 +13,10 @@ FINAL_GDS ?= $(FLOW_BUILD)/6_final.gds
 PLACED_DB ?= $(FLOW_BUILD)/3_2_place.odb
 FLOORPLAN_DB ?= $(FLOW_BUILD)/2_1_floorplan.odb
 LATENCY_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+CORRELATION_DB ?= $(FLOW_BUILD)/5_route.odb
+CORRELATION_SPEF ?= $(FLOW_BUILD)/5_route.slow.spef
+CORRELATION_REPAIR_DB ?= $(FLOW_BUILD)/5_2_repair.odb
+WIRE_RC ?= flow/wire_rc.tcl
 WIRE_FIT_DB ?= $(FLOW_BUILD)/5_route.odb
 WIRE_FIT_SPEF ?= $(FLOW_BUILD)/5_route.slow.spef
 WIRE_FIT_RUN ?= $(basename $(notdir $(WIRE_FIT_DB)))
@@ -31,7 +35,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: own-checks own-faults check-antenna-strict fault-antenna-strict
+.PHONY: own-checks own-faults check-antenna-strict fault-antenna-strict wire-correlation
 .PHONY: check-clock-tree check-stage-balance check-latency check-scan-shift check-four-state check-topmetal2 check-utilization
 .PHONY: fault-clock-tree fault-stage-balance fault-latency fault-scan-shift fault-four-state fault-topmetal2 fault-utilization
 .PHONY: wire-fit fault-wire-fit
@@ -133,3 +137,15 @@ check-clock-estimate:
 
 fault-clock-estimate:
 	$(call expect_failure,clock_estimate-fault,CHECK_DB=$(TREE_DB) WIRE_FIGURES=platform $(CHECK_OPENROAD) tests/cases/own/clock_estimate.tcl,not estimated on the fitted clock figure)
+
+# Placement and global-route estimates against the extracted routed wires,
+# with the platform's wire figures and the fitted ones of WIRE_RC when that
+# file exists: a probe beside sign-off, not one of the own checks (1 minute).
+CORRELATION_BUILD := $(CHECKS_BUILD)/wire_correlation
+
+wire-correlation:
+	@rm -rf $(CORRELATION_BUILD)
+	@mkdir -p $(CORRELATION_BUILD)
+	CHECK_DB=$(CORRELATION_REPAIR_DB) WIRE_RC=$(WIRE_RC) CORRELATION_OUT=$(CORRELATION_BUILD) $(CHECK_OPENROAD) scripts/wire_correlation.tcl 2>&1 | $(CHECK_QUIET) | tee $(CORRELATION_BUILD)/global.log
+	CHECK_DB=$(CORRELATION_DB) CHECK_SPEF=$(CORRELATION_SPEF) WIRE_RC=$(WIRE_RC) CORRELATION_OUT=$(CORRELATION_BUILD) $(CHECK_OPENROAD) scripts/wire_correlation.tcl 2>&1 | $(CHECK_QUIET) | tee $(CORRELATION_BUILD)/routed.log
+	python3 scripts/wire_correlation.py $(CORRELATION_BUILD) | tee $(CORRELATION_BUILD)/summary.txt

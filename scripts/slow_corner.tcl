@@ -1,5 +1,6 @@
 # CHECK_DB, and CHECK_SPEF when parasitics are extracted; else they are
-# estimated from placement
+# estimated from placement, or from the global routes with
+# CHECK_PARASITICS=global_routing
 set_thread_count 4
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -27,6 +28,9 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     set parasitics "extracted, $::env(CHECK_SPEF)"
+} elseif {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "global_routing"} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global routes"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
