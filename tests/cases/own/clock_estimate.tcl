@@ -8,8 +8,21 @@ set ::clock_tree_built 1
 read_constraints constraints/tdu_func.sdc
 set_propagated_clock [all_clocks]
 
+# the platform's figures as release 1.0 used them, capacitance x1.12 at the
+# slow corner and x0.88 at the fast one
 if {[info exists ::env(WIRE_FIGURES)] && $::env(WIRE_FIGURES) eq "platform"} {
-    source $platform/setRC.tcl
+    set channel [open $platform/setRC.tcl]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        foreach line $lines {
+            if {[regexp {^set_(layer|wire)_rc (-layer \S+|-signal|-clock) -resistance (\S+) -capacitance (\S+)} \
+                     $line -> kind target resistance capacitance]} {
+                set_${kind}_rc -corner $corner {*}$target -resistance $resistance \
+                    -capacitance [expr {$capacitance * $scale}]
+            }
+        }
+    }
 } else {
     set_corner_rc $wire_rc_clock
 }
