@@ -159,8 +159,12 @@ foreach net $gate_nets {
 # leaf, because taps in the sparse west half otherwise carry over 1 mm of
 # wire. A branch is placed half way between its driver and the centre of
 # its loads, so that loads on the driver's side are not reached through a
-# detour. The input pins of the branches are returned, at most eight.
-proc branches {pins driver_x driver_y} {
+# detour. A branch below a spur is placed at the centre of its loads, since
+# repeaters carry its input from the spur: halfway, one spur branch of
+# release 1.1's first run drove four gates 750 um north across the west
+# strip, and on the global routes its sinks arrived 0.38 ns later than on
+# estimates. The input pins of the branches are returned, at most eight.
+proc branches {pins driver_x driver_y {centred 0}} {
     global gate_loads leaf_span
     set large_gates {}
     set tap_loads {}
@@ -189,8 +193,11 @@ proc branches {pins driver_x driver_y} {
     set inputs {}
     foreach group [split_groups $branch_loads $size] {
         lassign [centroid $group] x y
-        lappend inputs [drive $group sg13g2_buf_16 clock_branch \
-            [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]]
+        if {!$centred} {
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+        }
+        lappend inputs [drive $group sg13g2_buf_16 clock_branch [list $x $y]]
     }
     return $inputs
 }
@@ -272,7 +279,7 @@ for {set stage $stages} {$stage >= 0} {incr stage -1} {
     } else {
         if {[llength $pins]} {
             set spur_loads {}
-            foreach pin [branches $pins $x $y] {
+            foreach pin [branches $pins $x $y 1] {
                 lappend spur_loads [repeat $pin $x $y]
             }
             lappend loads [drive $spur_loads sg13g2_buf_16 clock_spur_$stage [list $x $y]]
@@ -358,8 +365,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             set stages [lindex $group 0]
             set pins [lsort -unique [lmap {count pin} $group {set pin}]]
             set location [centroid $pins]
-            puts [format "chain: pass %d, %d buffers ahead of %s and %d more, from net %s" $pass $stages \
-                [get_full_name [lindex $pins 0]] [expr {[llength $pins] - 1}] [get_full_name $net]]
+            puts [format "chain: pass %d, %d buffers ahead of %s (%s) and %d more, from net %s" $pass $stages \
+                [get_full_name [lindex $pins 0]] [get_property [get_cells -of_objects [lindex $pins 0]] ref_name] \
+                [expr {[llength $pins] - 1}] [get_full_name $net]]
             for {set stage 1} {$stage <= $stages} {incr stage} {
                 set cell [expr {$stage == $stages ? [leaf_cell $pins] : "sg13g2_buf_4"}]
                 insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
@@ -407,13 +415,16 @@ check_constrained
 
 # trunk rule
 # The global-route stage keeps the nets with this rule on Metal4 to
-# TopMetal1. Their buffers are fixed, so that no later legalisation moves
-# them and sends their nets back to the router.
+# TopMetal1. Every cell on them is fixed, because a later session routes a
+# net again when legalisation moves one of its cells, and then on Metal2 and
+# Metal3: in release 1.1's first run the centre net lost its layers when
+# repair moved two branch buffers by 10 um.
 create_ndr -name clock_trunk_ndr -width {Metal4 *2 Metal5 *2 TopMetal1 *2} -spacing {Metal4 *2 Metal5 *2 TopMetal1 *2}
-foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk_ndr -net $net
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-    [sta::sta_to_db_inst $driver] setPlacementStatus FIRM
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk_ndr -net $name
+    foreach iterm [[sta::sta_to_db_net [get_nets $name]] getITerms] {
+        [$iterm getInst] setPlacementStatus FIRM
+    }
 }
 
 write_db $build/4_cts.odb

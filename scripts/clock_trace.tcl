@@ -4,7 +4,7 @@ source scripts/slow_corner.tcl
 # clock figure on estimates
 # The tree stage balances with the clock wire figure on every net, since
 # the tree's nets are typed as signals there, so estimates do the same.
-if {![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq ""} {
+if {$parasitics eq "estimated from placement"} {
     set_fitted_rc {} 1.0 $wire_rc_clock
     estimate_parasitics -placement
     puts [format "%-12s fitted clock wire figure on every net" estimates]
