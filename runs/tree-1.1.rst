@@ -16,23 +16,23 @@ routes, extracted.
 Runs
 ----
 
-======  ==========================================  ======  =========  =========  =========
-Run     Tree stage                                  Chain   Skew,      Skew,      Insertion,
-                                                    buffers estimates  global     global
-                                                                       routes     routes
-======  ==========================================  ======  =========  =========  =========
-tree-a  fitted clock figure on every tree net,         291  0.261 ns   0.435 ns   2.252 ns
+======  ==========================================  =======  =========  =========  ==========
+Run     Tree stage                                  Chain    Skew,      Skew,      Insertion,
+                                                    buffers  estimates  global     global
+                                                                        routes     routes
+======  ==========================================  =======  =========  =========  ==========
+tree-a  fitted clock figure on every tree net,          291  0.261 ns   0.435 ns   2.252 ns
         branches half way to their loads
-tree-b  as tree-a, spur branches at the centre of      286  0.270 ns   0.309 ns   2.125 ns
+tree-b  as tree-a, spur branches at the centre of       286  0.270 ns   0.309 ns   2.125 ns
         their loads
-tree-c  as tree-b, chains of the whole number of       430  0.155 ns   0.330 ns   2.290 ns
+tree-c  as tree-b, chains of the whole number of        430  0.155 ns   0.330 ns   2.290 ns
         stages nearest the shortfall, target half
         a stage below the latest sink
-tree-d  as tree-b, clock resistance x1.48 in the       299  -          0.344 ns   2.163 ns
+tree-d  as tree-b, clock resistance x1.48 in the        299  -          0.344 ns   2.163 ns
         balancing passes
-tree-e  as tree-b, balancing passes on global          313  -          0.470 ns   2.284 ns
+tree-e  as tree-b, balancing passes on global           313  -          0.470 ns   2.284 ns
         routes of the tree's nets alone
-======  ==========================================  ======  =========  =========  =========
+======  ==========================================  =======  =========  =========  ==========
 
 The estimates column is the skew of the tree stage's database on
 placement estimates with the fitted clock figure on every net, as the
