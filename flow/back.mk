@@ -21,7 +21,7 @@ route-repair: global-route
 	  $(OPENROAD) flow/route_repair.tcl)
 
 route: route-repair
-	$(call stage,5_route,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/route.tcl flow/trunk_layers.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_2_repair.hash,\
+	$(call stage,5_route,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/route.tcl flow/trunk_layers.tcl flow/sram_antennas.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_2_repair.hash,\
 	  $(OPENROAD) flow/route.tcl)
 
 # repair on the extracted wires, with the changed nets routed again

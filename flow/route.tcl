@@ -20,6 +20,13 @@ write_db $build/5_route.odb
 # diodes is routed.
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
 global_connect
+
+# SRAM inputs on Metal5 and above
+# OpenROAD credits a diode that only a higher metal joins, so the SRAM
+# input gates of nets that cross a strip get diodes of their own beside
+# the pin (release-e: three gates at 200.8 to 206.8 against 200).
+source flow/sram_antennas.tcl
+add_sram_pin_diodes sg13g2_antennanp
 detailed_route -output_drc $build/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 write_db $build/5_route.odb
 
