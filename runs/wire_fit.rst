@@ -89,21 +89,25 @@ the platform's. The other layers are within 15% of it.
 Net-type figures
 ----------------
 
-================= ========== =========== ========== ============ ========== ============
-Class             Nets       Length (um) R fitted   R without    R platform C fitted
-                                                    vias
-================= ========== =========== ========== ============ ========== ============
-Signal            42,262     2,921,810   2.431      0.429        2.073      0.1952
-Clock             1,530      225,772     2.104      0.436        2.486      0.1870
-================= ========== =========== ========== ============ ========== ============
+A placement estimate has one resistance and one capacitance per micron of
+Steiner length for signal nets and one for inner clock nets, and nothing
+per pin. The net-type figures are therefore the slope of a fit over the
+nets of each class with a term per pin, which the estimate leaves out.
+The mean over length is given beside them.
 
-The platform's capacitance at the slow corner is 0.1938 fF/um for signal
-and 0.1622 fF/um for clock nets. With the vias counted the fitted
-resistance is within 20% of the platform's. The wire alone is 4.8 times
-(signal) and 5.7 times (clock) lower. Vias make 82% of the extracted
-resistance of the signal nets and 79% of the clock nets. Their share falls
-with net length, so one figure per um cannot hold for short and long nets
-alike:
+================= ======= =========== ========= ========= ======== ======== ========= =========
+Class             Nets    Length (um) R slope   C slope   R a pin  C a pin  R mean    C mean
+                                      (ohm/um)  (fF/um)   (ohm)    (fF)     (ohm/um)  (fF/um)
+================= ======= =========== ========= ========= ======== ======== ========= =========
+Signal            42,262  2,921,810   0.655     0.1926    41.9     0.012    2.431     0.1952
+Clock             1,530   225,772     0.657     0.1716    40.6     0.450    2.104     0.1870
+================= ======= =========== ========= ========= ======== ======== ========= =========
+
+The platform's figures are 2.07 ohm/um and 0.1938 fF/um (signal) and
+2.49 ohm/um and 0.1622 fF/um (clock) at the slow corner. Without the vias
+the wire alone has 0.429 (signal) and 0.436 ohm/um (clock). Vias make 82%
+of the extracted resistance of the signal nets and 79% of the clock nets,
+mostly in the stacks at the pins, so their share falls with net length:
 
 ============== ======== ============= ============== ==============
 Clock nets     Nets     R (ohm/um)    C (fF/um)      Vias per 100 um
@@ -115,9 +119,11 @@ Over 500 um    93       1.01          0.176          2.9
 ============== ======== ============= ============== ==============
 
 Signal nets follow the same pattern, from 6.91 ohm/um under 50 um to
-0.78 ohm/um over 500 um. The fitted clock figure of 2.10 ohm/um is
-therefore about twice the extracted resistance of the long branch and spur
-nets that set the skew, while it is too low for nets under 200 um.
+0.78 ohm/um over 500 um. A mean over length (2.10 ohm/um for clock nets)
+would be about twice the extracted resistance of the long branch and spur
+nets that set the skew. The slope leaves about 41 ohm a pin out of the
+estimate, which delays a net by a few picoseconds at most, and keeps the
+long nets, whose wire delay counts, close.
 
 Residuals
 ---------
@@ -126,16 +132,16 @@ Each fit is applied to every net and compared with its extraction. The
 error is fitted over extracted less one, the median is that of its
 magnitude, and the percentiles are of fitted over extracted.
 
-=============================== ======= ========== ============ ======= =======
-Fit                             Nets    RMS error  Median       5th     95th
-=============================== ======= ========== ============ ======= =======
-Capacitance per layer           43,792  21.6%      15.7%        0.687   1.341
-Resistance per layer and via    43,792  0.6%       0.1%         0.995   1.003
-Signal resistance per um        42,262  85.3%      68.8%        0.126   2.320
-Signal capacitance per um       42,262  24.7%      15.1%        0.717   1.521
-Clock resistance per um         1,530   65.3%      53.8%        0.129   1.757
-Clock capacitance per um        1,530   23.9%      12.8%        0.699   1.531
-=============================== ======= ========== ============ ======= =======
+================================== ======= ========== ======= ====== ======
+Fit                                Nets    RMS error  Median  5th    95th
+================================== ======= ========== ======= ====== ======
+Capacitance per layer              43,792  21.6%      15.7%   0.687  1.341
+Resistance per layer and via       43,792  0.6%       0.1%    0.995  1.003
+Signal resistance, slope and pin   42,262  60.8%      9.8%    0.777  2.070
+Signal capacitance, slope and pin  42,262  24.8%      15.1%   0.717  1.529
+Clock resistance, slope and pin    1,530   45.3%      7.0%    0.862  2.007
+Clock capacitance, slope and pin   1,530   105.4%     15.5%   0.824  3.115
+================================== ======= ========== ======= ====== ======
 
 The resistance model with a term per via matches the extraction almost
 exactly. The capacitance model has no term per net or per pin, so short
@@ -146,7 +152,7 @@ of the length, set the figures.
 Not checked
 -----------
 
-The flow has not been run with these figures, so their effect on the
-tree's skew and on timing after placement is not measured here. The fit
+The effect of these figures on the tree and on timing is recorded in the
+correlation, tree and release 1.1 records, not here. The fit
 rests on one layout and one extraction. The fast corner is taken from the
 same figures by its capacitance unit and was not fitted on its own.
