@@ -26,7 +26,7 @@ route: route-repair
 
 # repair on the extracted wires, with the changed nets routed again
 eco: route
-	$(call stage,5_3_eco,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/eco.tcl flow/extract.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_route.hash,\
+	$(call stage,5_3_eco,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/eco.tcl flow/eco_opens.tcl flow/trunk_layers.tcl flow/extract.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_route.hash,\
 	  $(OPENROAD) flow/eco.tcl)
 
 # fill, the final database and DEF, and the GDS, which must have nothing on

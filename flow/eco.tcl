@@ -341,6 +341,13 @@ if {![design_is_routed]} {
 check_placement -verbose
 
 # final parasitics
+# In release-f this stage's routing left a branch pin of the trunk's centre
+# net unconnected, which sign-off found as an open. Every net that the
+# extraction annotates only in part is routed again from its guides.
 read_extracted 5_3_eco
+source flow/eco_opens.tcl
+route_partial_nets 5_3_eco
+source flow/trunk_layers.tcl
+check_trunk_layers
 stage_summary "eco, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
