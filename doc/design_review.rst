@@ -4,8 +4,10 @@ Cannonball-TDU design review
 The plan was read against the requirements by reviewers who had no part in
 it, each working concrete cases through it. Every finding below was checked
 against the plan and the kit, and the plan carries the fix. A second reading
-of the plan later found cases S1 to S4. The last column names the bench run
-or flow run that shows the case handled.
+of the plan later found cases S1 to S4, and the plan of release 1.1, which
+balances the clock tree on wire figures fitted from extraction, was read the
+same way (cases T1 to T5). The last column names the bench run or flow run
+that shows the case handled.
 
 First review
 ------------
@@ -173,3 +175,79 @@ Second review
        discarded, its number is aliased to 15 while the row buffer holds
        it, and the cluster is not counted again.
      - bench run ``clusters``
+
+Release 1.1 plan
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or the reason for none
+     - Test or run
+   * - T1
+     - serious
+     - The tree stage leaves its nets typed as signals, so the placement
+       estimate times every tree net with the signal figure, whatever the
+       clock figure says. Release-e's root net was estimated at 0.151 pF
+       over about 781 um (0.193 fF/um, the signal figure times 1.12)
+       against 0.071 pF extracted, and a fitted clock figure alone would
+       have changed nothing.
+     - The balancing passes give signal nets the fitted clock figure too,
+       and the signal figure is restored before repair. The stage stops if
+       the estimated wire capacitance of the longest two-pin trunk net or
+       leaf net differs from its length times the fitted clock figure by
+       more than 2%.
+     - tree stage log of release-f, trunk and leaf net both at +0.0%;
+       ``make fault-clock-estimate`` fails on the platform's figures as
+       release 1.0 used them, at +13.0%
+   * - T2
+     - serious
+     - One clock layer range cannot hold the trunk on Metal4 and Metal5
+       and still let branches cross the strips. With Metal4 to Metal5 a
+       branch into bank 1's channel has no vertical layer over the west
+       strip and detours; with Metal2 to TopMetal1 the trunk lands on
+       Metal2 and Metal3, where its rule sets nothing.
+     - Every clock net keeps Metal2 to TopMetal1. The trunk nets carry
+       double width and spacing on Metal4, Metal5 and TopMetal1 and are
+       globally routed with the clock range Metal4 to TopMetal1, as the
+       only nets typed as clock, which the router takes first. Every cell
+       on them is fixed. The route stage stops below 90% of a trunk net's
+       length on those layers. The rule of the global-route stage that
+       matched no net is removed.
+     - release-f record: the four trunk nets have 98.5 to 99.8% of their
+       length on Metal4 and Metal5 at 0.40 um; the check failed on
+       tree-a's centre net (0.0%) and on release-e's four trunk nets
+   * - T3
+     - minor
+     - Scaling the fitted figures by 0.88 at the fast corner would count
+       the slow corner's 1.12 twice, since the slow SPEF carries it.
+     - The fast corner takes the fitted figures times 0.88/1.12.
+     - release-f record: fast-corner hold +0.100 ns at the end of repair on
+       the global routes and +0.050 ns once routed and extracted, against
+       +0.093 and -0.054 ns in release-e
+   * - T4
+     - minor
+     - The project's own timing scripts and the leaf sizing (0.145 fF/um
+       typed into the tree stage) would report a tree on figures it was
+       not balanced on.
+     - ``scripts/slow_corner.tcl``, ``scripts/clock_trace.tcl`` and the
+       leaf sizing read the fitted table.
+     - clock trace of release-f on the fitted figures
+       (runs/release-1.1.rst): every sink changes by -0.239 to -0.004 ns
+       from the tree stage to the routed tree, against -1.07 to -0.31 ns
+       in release-e
+   * - T5
+     - minor
+     - A clean build has no SPEF to fit from, and an unbounded per-layer
+       fit gave Metal1 a negative capacitance in the kit's own table.
+     - The fitted numbers are committed with their source run and
+       generator. The fit is non-negative, falls back to the LEF on a
+       layer with too little wire, and checks each resistance against the
+       LEF sheet resistance.
+     - runs/wire_fit.rst and ``flow/wire_rc.tcl`` from
+       ``scripts/wire_fit.py``; ``make fault-wire-fit``
+

@@ -220,8 +220,9 @@ Trunk         ``sg13g2_buf_16``    East along the south band and then north to t
 Spur          ``sg13g2_buf_16``    Beside a trunk buffer, for the loads that are reached
                                    sooner from that trunk point, with repeaters every 800 um
                                    out to its branches
-Branch        ``sg13g2_buf_16``    At most eight at a trunk point, each half way between its
-                                   driver and the centre of its loads
+Branch        ``sg13g2_buf_16``    At most eight at a trunk point. At the centre each lies half
+                                   way between the centre and its loads, below a spur at the
+                                   centre of its loads
 Tap           ``sg13g2_buf_16``    At most eight loads within 400 um (leaves of ungated
                                    registers, SRAM clock gates and the gates of up to 32
                                    registers)
@@ -247,62 +248,111 @@ half are therefore reached along the south band through a spur, rather than
 through the centre and back. Sinks are grouped by location, at the median of
 the wider side of their box, until a group holds at most eight sinks and
 spans at most 200 um. A leaf is an ``sg13g2_buf_4`` when its load (the pin
-capacitance and a wire as long as the half perimeter of its box, at
-0.145 fF/um) is under 25 fF, and an ``sg13g2_buf_8`` otherwise.
+capacitance and a wire as long as the half perimeter of its box, at the
+fitted clock wire figure of 0.172 fF/um) is under 25 fF, and an
+``sg13g2_buf_8`` otherwise.
+
+Every stage that estimates wires, the tree stage included, uses figures
+fitted from the slow corner's extraction of release-e (runs/wire_fit.rst):
+per layer and per via for the global routes, and for placement estimates
+0.655 ohm/um and 0.193 fF/um on signal nets and 0.657 ohm/um and
+0.172 fF/um on clock nets. These figures include the slow corner's 12%
+capacitance, and the fast corner takes them times 0.88/1.12. Against the
+extraction, the fitted placement estimate gives the capacitance of the
+median net within 1 to 5% and the wire delay of long clock nets at a
+median of 0.68 times (runs/wire_correlation.rst).
 
 The gated and ungated branches, the deep and shallow gates and the spur and
 the centre do not end at the same delay, so the stage balances them in up to
-four passes on placement parasitics. Each subtree that ends early gets a
-chain of ``sg13g2_buf_4`` at the highest net on which all of it is early, one
-buffer for each 0.13 ns, the last one sized as a leaf. The target is 0.15 ns
-below the latest sink of the first pass and is not moved in later passes,
-because chains that aim at the latest sink overshoot it. SRAM clock pins are
-balanced with their capture registers this way. After routing, the ECO stage
-gives each SRAM clock pin that arrives more than 0.45 ns ahead of the latest
-register a buffer beside it.
+four passes on placement parasitics. The tree's nets are typed as signals
+in that stage, so the passes give every net the fitted clock figure, and
+the signal figure comes back before repair. The stage stops if the
+estimated wire capacitance of the longest two-pin trunk net or leaf net
+differs from its length times the fitted clock figure by more than 2%.
+Each subtree that ends early gets a chain of ``sg13g2_buf_4`` at the highest
+net on which all of it is early, one buffer for each 0.13 ns, the last one
+sized as a leaf. The target is 0.15 ns below the latest sink of the first
+pass and is not moved in later passes, because chains that aim at the
+latest sink overshoot it. SRAM clock pins are balanced with their capture
+registers this way. The ECO stage keeps two guards on the extracted wires:
+it delays each clock leaf that arrives more than 0.5 ns ahead of the latest
+register, and gives each SRAM clock pin more than 0.45 ns ahead a buffer
+beside it, and it reports what it did.
+
+The chains of release-f, the first clean run of this tree stage, delay
+these parts of the tree:
+
+============================ ====== ======= ============================================
+Chain ahead of               Chains Buffers Reason
+============================ ====== ======= ============================================
+Leaf buffers, on taps        50     104     Ungated registers on a tap, one level
+                                            shallower than the gated registers beside
+                                            them
+Taps, on branches            24     55      Taps of ungated leaves against branches that
+                                            also carry gates and their trees
+Clock gates, on taps and     41     55      Gates of up to 32 registers, whose tree is
+branches                                    one or two levels shallower than that of the
+                                            large gates
+Register clock pins, below   42     42      Registers on the gate itself or on a shallow
+gates                                       gate buffer
+Earlier chain buffers        18     18      Subtrees still early after the first pass
+Register clock pins, below   6      6       Registers whose leaf lies close to its
+leaves                                      branch
+Repeaters, spurs, branches,  6      6       The spur side and single branches that reach
+gate buffers                                the target sooner than the centre
+============================ ====== ======= ============================================
+
+The counts come from the tree stage's log of release-f
+(``scripts/chain_summary.py``), 286 buffers in 187 chains against 463 in
+release-e.
 
 The tree stage gives the four trunk nets (from the root through the two
-trunk points to the centre) double width and spacing on Metal5 and
-TopMetal1 (``clock_trunk_ndr``). The global-route stage is meant to give the
-same to every clock net that drives only buffers and clock gates, but it
-picks the nets by their signal type, and the tree stage leaves its nets
-typed as signals, so that second rule is given to no net. In release-e the
-trunk nets were routed on Metal2 and Metal3, where their rule sets nothing,
-so the whole tree is routed at the default width (runs/clock_trace.rst). The limits are 2.7 ns of insertion delay
-and 0.6 ns of skew over every register and SRAM clock pin at the slow corner,
-to match the neighbouring blocks. The plan is 2.3 ns and 0.4 ns.
+trunk points to the centre) double width and spacing on Metal4, Metal5 and
+TopMetal1 (``clock_trunk_ndr``) and fixes every cell on them. The
+global-route stage routes them as the only nets typed as clock, with the
+clock layer range Metal4 to TopMetal1, so the router takes them first and
+keeps them on the thick layers; every other net, the rest of the tree
+included, has Metal2 to TopMetal1, so branches can cross the SRAM strips on
+TopMetal1. The route stage stops if a trunk net has less than 90% of its
+routed length on Metal4 to TopMetal1. The limits are 2.7 ns of insertion
+delay and 0.6 ns of skew over every register and SRAM clock pin at the slow
+corner, to match the neighbouring blocks. The plan is 2.3 ns and 0.4 ns,
+and release 1.1 aims at 2.5 ns and 0.45 ns after detailed routing, before
+the ECO stage.
 
-The tree of release-e, the layout of release 1.0, was checked after the
-clock-tree stage, on placement parasitics at the slow corner, over 5,280
-register and 8 SRAM clock pins (``make check-clock-tree`` with ``ROUTED_DB``
-set to the clock-tree stage's database):
+The trees of release-e (release 1.0, balanced on the platform's signal
+figure, trunk on Metal2 and Metal3) and release-f (this tree stage), over
+5,280 and 5,279 register and 8 SRAM clock pins at the slow corner
+(``scripts/clock_tree.tcl``):
 
-=================================== =============================== ===========
-Figure                              Value                           Run
-=================================== =============================== ===========
-Trunk points (um)                   root (26, 30), (807, 30),       release-e
-                                    (1489, 129), centre (1489, 910)
-Loads of ``clk`` by trunk point     296 on the spur at the root,    release-e
-                                    505 at the centre
-Clock buffers and inverters         1,389                           release-e
-Clock gates                         140                             release-e
-Insertion delay                     2.619 ns                        release-e
-Skew                                0.269 ns                        release-e
-=================================== =============================== ===========
+=================================== ============ ============
+Figure                              release-e    release-f
+=================================== ============ ============
+Balancing chain buffers             463          286
+Clock buffers and inverters, final  1,710        1,225
+Clock gates                         140          140
+Skew, tree stage, estimates         0.269 ns     0.291 ns
+Insertion delay, tree stage         2.619 ns     2.085 ns
+Skew, routed, extracted             0.893 ns     0.402 ns
+Insertion delay, routed, extracted  2.365 ns     1.995 ns
+Leaves delayed by the ECO stage     307          0
+Skew after the ECO stage            0.512 ns     0.388 ns
+Insertion delay after the ECO stage 2.365 ns     1.895 ns
+=================================== ============ ============
 
-On extracted wires at the slow corner (+12% capacitance) the routed tree of
-release-b had 0.892 ns of skew: the branches near the root came out faster
-than estimated. The ECO stage delays each clock leaf that arrives more than
-0.5 ns ahead of the latest register with a buffer ahead of its driver, and
-gives early SRAM clock pins up to four buffers. The tree as built:
+Release-f's sign-off failed on one trunk net that the ECO stage left open
+(runs/release-1.1.rst), so its figures after the ECO stage rest on partial
+parasitics below one branch. The trunk nets of release-f after detailed
+routing:
 
-=================================== =============================== ===========
-Figure                              Value                           Run
-=================================== =============================== ===========
-Clock buffers and inverters         1,710                           release-e
-Insertion delay, extracted          2.365 ns                        release-e
-Skew, extracted                     0.512 ns                        release-e
-=================================== =============================== ===========
+============================ ======== ======================================
+Net                          Length   On Metal4 and Metal5, at 0.40 um
+============================ ======== ======================================
+``clock_root_net12516``      778 um   99.3% (Metal5 772 um)
+``clock_trunk_1_net12433``   777 um   98.5% (Metal5 670 um, Metal4 95 um)
+``clock_trunk_2_net12425``   783 um   99.8% (Metal4 779 um)
+``clock_centre_net12424``    1,246 um 99.2% (Metal5 781 um, Metal4 455 um)
+============================ ======== ======================================
 
 Reset and DFT
 -------------

@@ -321,6 +321,66 @@ figure.
      - 0
      - 736,750
      - release-1.0.rst
+   * - tree-a
+     - c1bd0d0
+     - fitted wire figures; detailed route, stopped by the trunk check (centre net 0.0% on Metal4 to TopMetal1); extracted before the ECO stage skew 0.397 ns, insertion 2.006 ns
+     - -0.004
+     - -0.004
+     - -
+     - 0
+     - 0
+     - -
+     - tree-1.1.rst
+   * - tree-b
+     - 1f76a17
+     - tree and global route on tree-a's placement, spur branches at their loads' centre: skew 0.309 ns on global routes
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - tree-1.1.rst
+   * - tree-c
+     - 1f76a17 and a change
+     - as tree-b with rounded chains: skew 0.330 ns on global routes, 430 chain buffers; not kept
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - tree-1.1.rst
+   * - tree-d
+     - 1f76a17 and a change
+     - as tree-b with the clock resistance x1.48 in balancing: skew 0.344 ns on global routes; not kept
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - tree-1.1.rst
+   * - tree-e
+     - 1f76a17 and a change
+     - as tree-b balanced on global routes of the tree: skew 0.470 ns on global routes; not kept
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - tree-1.1.rst
+   * - release-f
+     - 7c03a35
+     - release 1.1 candidate: make signoff from a clean clone; pre-ECO skew 0.402 ns, insertion 1.995 ns; SIGNOFF FAIL, 25 pass, routing, drc, lvs and parasitics failed on clock_centre_net12424 left open by the ECO stage; own checks pass
+     - 0.018
+     - 0.000
+     - 0.027
+     - 0
+     - 3
+     - 711,515
+     - release-1.1.rst
 
 Probes beside the runs
 ----------------------
@@ -335,3 +395,9 @@ tree stage's database on placement estimates and through the routed
 database on its slow-corner SPEF, and ``scripts/clock_trace_compare.py``
 joined the two: the routed skew of 0.893 ns comes from the estimate's clock
 wire resistance (clock_trace.rst).
+
+``scripts/wire_fit.tcl`` and ``scripts/wire_fit.py`` fitted the wire
+figures of release 1.1 to release-e's routed database and its slow-corner
+SPEF (wire_fit.rst), and ``scripts/wire_correlation.tcl`` compared the
+platform's and the fitted estimates with the same extraction and set the
+repair margins (wire_correlation.rst).

@@ -222,7 +222,10 @@ be given to signal nets for the passes, not only through
 ``set_wire_rc -clock``.
 Branch nets can also be kept shorter, with a repeater when a branch's loads
 spread over more than about 800 um, so that less of each path depends on
-the wire model. Either change needs a full run to show the routed skew.
+the wire model. Either change needs a full run to show the routed skew. Release 1.1's
+tree stage takes the first, with figures fitted from extraction, and
+places spur branches at the centre of their loads (tree and release 1.1
+records).
 
 Not checked
 -----------

@@ -17,61 +17,77 @@ channels to the centre.
 
 ## Status
 
-Release 1.0 is run release-e at commit 335463b. One `make signoff` from a
-clean clone, with build/ a link to a new, empty folder, built every stage
-from synthesis to the GDS and the hand-off views on 8 threads in 2 h 16 min,
-and its whole sign-off run ended in SIGNOFF PASS at `tdu` with 29 checks
-passed, writing runs/signoff.csv with `--record`. Every project check passes
-on the same layout. `signoff run signoff/tdu.toml --release` then passed
-with 30 checks, the record within 2% (runs/release-1.0.rst). The pending
-list is empty. Closed: the stage-5 setup miss, the register clones, the
-release and its hand-off views. Open: nothing that sign-off or the project's
-checks judge; what they leave unchecked is listed below the table. Known
-weaknesses of the flow, left as they are in release 1.0:
+Release 1.0 is run release-e at commit 335463b, signed off: one `make
+signoff` from a clean clone, with build/ a link to a new, empty folder,
+built every stage on 8 threads in 2 h 16 min and ended in SIGNOFF PASS with
+29 checks, and `signoff run signoff/tdu.toml --release` passed with 30
+(runs/release-1.0.rst). DEVELOPERS.md says how to rebuild it; nothing since
+changes what that commit builds. The table below gives its figures.
 
-- The clock tree is balanced on placement estimates and misses its skew
-  limit once extracted (0.892 ns in release-b); the ECO stage
-  brings it to 0.512 ns by delaying 307 early leaves. A trace of every sink
-  (runs/clock_trace.rst) puts the cause in the estimate's clock wire
-  resistance, three to five times the extracted one: branches balanced by
-  long wires arrive up to 1.07 ns early once routed. The fix in the tree
-  stage has not been tried.
-- The trunk nets carry a double-width rule on Metal5 and TopMetal1 but are
-  routed on Metal2 and Metal3, and the global-route stage's rule for the
-  inner clock nets matches no net, so the whole tree routes at the default
-  width (doc/specification.rst, the clock tree).
-- Repair on the global routes ends at -0.453 ns behind rebuffer chains on
-  the cluster unit's paths; the ECO stage on extracted wires recovers them.
-- Detailed routing took 57 and 71 minutes for the same result in release-b
-  and release-e.
+Release 1.1, which changes the flow only, is open. Its first clean run,
+release-f at commit 7c03a35, built every stage from an empty build folder
+and met the clock targets before the ECO stage, but sign-off failed on one
+net that the ECO stage's detailed routing left open (runs/release-1.1.rst):
 
-release-e gave the same figures as release-d, the first layout to pass
-(commit f0f6be6), which had taken the stages up to detailed routing from
-release-b's build: its final netlist is the same file, and its GDS differs
-only in the dates that it carries.
+- Every stage that estimates wires reads figures fitted from release-e's
+  extraction (runs/wire_fit.rst); estimates and extraction are compared in
+  runs/wire_correlation.rst, which also sets the repair margins.
+- Before the ECO stage the routed, extracted tree has 0.402 ns of skew and
+  1.995 ns of insertion delay (targets 0.45 and 2.5 ns; release-e 0.893
+  and 2.365 ns). The ECO stage's leaf-delay pass delayed no leaf (307 in
+  release-e). The tree has 286 balancing buffers against 463, and 1,225
+  buffers and inverters in all against 1,710.
+- The four trunk nets route on Metal4 and Metal5 at double width, 98.5 to
+  99.8% of their length after detailed routing, and the route stage stops
+  below 90%. The global-route stage's rule that matched no net is removed.
+- Repair on the global routes ends at -0.024 ns, within its margin of
+  0.05 ns, against -0.453 ns behind rebuffer chains in release-e.
+- SRAM input pins of nets that reach Metal5 get a diode beside the pin
+  (417 in release-f).
+- Open: the ECO stage's detailed routing rerouted the trunk's centre net
+  (`clock_centre_net12424`, double-width rule) and left the pin of one
+  branch buffer unconnected, with three minimum-area shapes on the same
+  net. Sign-off failed on routing (the open and the three shapes) and
+  parasitics (the same net), and the read-back of the views failed on it;
+  its other checks that had ended by then passed, setup, hold, electrical,
+  power and IR drop among them. The stage's own checks did not see it,
+  since `design_is_routed` only asks that every net has a wire. The ECO
+  stage is to check for open nets after its last routing and route them
+  again, and its detailed routing of a trunk net is to be understood,
+  before the next clean run.
+- With the one net open, release-f's sign-off read 19.99 mW against
+  20.66 mW (clock network 5.93 against 6.26 mW), 711,515 um2 of cells
+  against 736,750, setup +0.018 ns and hold +0.027 ns against +0.171 and
+  +0.058 ns; the record gives the worst paths. A clean run with the ECO
+  stage's repair of open nets (release-g, commit f1b8227) is to record
+  release 1.1; the hand-off views, the integration notes' clock figures
+  and the README's table stay release 1.0's until then.
+- The strict antenna probe found no gate over 200 on release-f's GDS,
+  against three SRAM data-pin gates at 200.8 to 206.8 on release-e's.
 
-The stage-5 setup miss of the earlier layout (signoff-s6b, -0.204 ns) was
-closed by three changes, each judged at placement or global route
-(runs/closure.rst):
+Known weaknesses, as they stand:
 
-- The update was restructured so that the sign of the difference selects
-  the updated deviation instead of standing in series with the shift and
-  the add (commit 1b11c0f). The path went from -0.337 and -0.249 ns to
-  -0.002 and +0.227 ns after placement repair, timed alike.
-- Every stage times on the slow corner's capacitance as sign-off extracts it
-  (+12%), repair on the global routes keeps 0.25 ns of margin and the ECO
-  stage 0.3 ns.
-- High-fanout registers, the band, threshold and advance settings and the
-  `s4_mean` bits are cloned from placed timing, 107 registers into 132
-  clones, all on the scan chains (runs/clones.rst).
-
-The first `make signoff` from a clean clone (release-a, commit 88bc9ed)
-stalled in detailed routing at the mouth of the channel between SRAMs 6
-and 7, and partial placement blockages at the channel mouths cured it
-(release-b). release-b's sign-off failed on four SRAM write-data pins over
-their slew limit, and its clock skew was 0.892 ns against 0.6 ns. The ECO
-stage now buffers such SRAM pins in their own channel and delays the early
-clock leaves (release-c and release-d).
+- The power check weighs each SRAM clock edge by how long each enable is
+  high over the whole run, as if the enables were independent of the
+  clock. Since the SRAM clock gates pass only the edges of an access, this
+  counts about 0.6 of the 13.5 mW that the workload's SRAM accesses take
+  at the slow corner on release-e, so that layout would draw about
+  33.6 mW counted at every edge against the 20.7 mW recorded
+  (doc/specification.rst, power). Sign-off's figure passes and is the one
+  recorded; the hand count is not a check.
+- In release 1.0 the clock tree misses its skew limit before the ECO stage
+  (0.893 ns) and meets it (0.512 ns) only because the ECO stage delays 307
+  early leaves; its trunk routes on Metal2 and Metal3 at default width;
+  repair on the global routes ends at -0.453 ns; three SRAM data-pin gates
+  read 200.8 to 206.8 against the antenna rule's 200 when a diode that
+  only a higher metal joins gets no credit (`make check-antenna-strict`).
+  Release 1.1 addresses all four.
+- The fitted placement figures still differ from extraction net by net
+  (long clock nets' wire delay at a median of 0.68 times extraction on
+  release-e), so release-f's routed tree spreads 0.402 ns where the tree
+  stage balanced it to 0.270 ns on estimates.
+- Fewer balancing chains left more hold to repair after the tree in
+  release-f (226 buffers against 90).
 
 The figures below are from the runs named in each row; release-e is the
 release.
