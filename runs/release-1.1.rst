@@ -101,11 +101,17 @@ static drop, worse rail            0.133%       0.156%       +17.3%
 ================================== ============ ============ ========
 
 Setup and hold end below release-e's. The worst setup path is an SRAM read
-of bank 6 into its capture register (``A_DOUT[58]`` through six wire
-buffers), which the ECO stage had repaired to +0.206 ns in its own
-session before its two antenna rounds; the worst hold is at the fast
-corner. Both were read on a layout with one net open and are to be read
-again on release-g. The project's own checks passed on release-f's final
+of bank 6 into its capture register, ``A_DOUT[58]`` through six wire
+buffers that the ECO stage's electrical repair sized and split. The stage
+repaired setup to +0.206 ns with those nets on placement estimates, and
+once they were routed and extracted the path had +0.018 ns: it lost
+0.19 ns, more than the 0.164 ns by which the correlation record had found
+the fitted placement estimate optimistic, and the ECO stage's margin is
+now 0.2 ns where release-e's was 0.3 ns. The worst hold, +0.027 ns at the
+fast corner, is within the 0.04 ns that the ECO stage's hold repair
+aims at, after fewer balancing chains left more hold to repair. Both were
+read on a layout with one net open and are to be read again on
+release-g. The project's own checks passed on release-f's final
 database and sign-off's slow SPEF (clock tree: insertion delay 1.895 ns,
 skew 0.388 ns; stage balance 0.708 ns; scan shift through all eight
 chains; latency 10 cycles), and each failed on its bad input. The strict
