@@ -102,12 +102,13 @@ static drop, worse rail            0.133%       0.156%       +17.3%
 
 Setup and hold end below release-e's. The worst setup path is an SRAM read
 of bank 6 into its capture register, ``A_DOUT[58]`` through six wire
-buffers that the ECO stage's electrical repair sized and split. The stage
-repaired setup to +0.206 ns with those nets on placement estimates, and
-once they were routed and extracted the path had +0.018 ns: it lost
-0.19 ns, more than the 0.164 ns by which the correlation record had found
-the fitted placement estimate optimistic, and the ECO stage's margin is
-now 0.2 ns where release-e's was 0.3 ns. The worst hold, +0.027 ns at the
+buffers of the electrical repair. The ECO stage repaired setup to
++0.206 ns in its own session, and at its final extraction, after its
+changed nets had been routed and two antenna rounds had added diodes, the
+path had +0.018 ns. It lost 0.19 ns, more than the 0.164 ns by which the
+correlation record had found the fitted placement estimate optimistic;
+the ECO stage's margin is now 0.2 ns where release-e's was 0.3 ns. Which
+of the rerouted nets or diodes took the time was not traced. The worst hold, +0.027 ns at the
 fast corner, is within the 0.04 ns that the ECO stage's hold repair
 aims at, after fewer balancing chains left more hold to repair. Both were
 read on a layout with one net open and are to be read again on
