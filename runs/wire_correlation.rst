@@ -199,12 +199,43 @@ the routed worst path 0.164 ns better than the extraction (+0.008 against
 since the median fitted capacitance is within 1% (clock) and 5% (data) of
 the extraction.
 
+On a new layout
+---------------
+
+The same comparison on release-f (commit 7c03a35), placed and routed with
+the fitted figures, so that they are compared out of the sample they were
+fitted to, with 1,366 clock nets and 3,270 data nets::
+
+    estimated / extracted wire capacitance
+    class   estimate    nets      p5  median     p95
+    clock   fitted      1366   0.717   0.995   1.800
+    data    fitted      3270   0.666   0.951   1.541
+
+    estimated / extracted wire delay, nets of at least 10 ps extracted
+    class   estimate    nets      p5  median     p95
+    clock   platform     106   1.068   1.961   4.538
+    clock   fitted       106   0.424   0.752   1.523
+    data    platform     335   0.591   1.568   3.658
+    data    fitted       335   0.242   0.580   1.381
+
+    worst 1000 setup endpoints of the global routes against the same endpoints routed
+    estimate   found   global   routed      p5  median     p95  worse
+    platform    1000   -0.668   -0.213  -0.017   0.795   1.274     67
+    fitted      1000   -0.024   -0.213  -0.075   0.402   0.727    140
+              worst global endpoint background.banks[6].memory.captured[58]$_DFF_P_/D, routed -0.141 ns
+
+The placement figures hold as they did on release-e. On the global routes
+the fitted estimate is still 0.40 ns pessimistic at the median, but 5% of
+the endpoints lose more than 75 ps once routed, against 19 ps on release-e,
+and the worst endpoint of the global routes, an SRAM read of bank 6, lost
+0.117 ns. The margin of 0.05 ns does not cover that; repair on the global
+routes ended at -0.024 ns on its estimate, and detailed routing at
+-0.213 ns before the ECO stage, which repaired it.
+
 Not checked
 -----------
 
-The fast corner was not compared. The fitted figures were compared only
-on the layout from which they were fitted, so a layout placed and routed
-with them may correlate differently. The wire delay is the rising delay
+The fast corner was not compared. The wire delay is the rising delay
 to the worst load, and falling delays were not compared. The slack
 change on the global routes contains the change of the clock arrivals as
 well as that of the data wires, and the two were not separated. The
