@@ -201,7 +201,7 @@ Release 1.1 plan
        the estimated wire capacitance of the longest two-pin trunk net or
        leaf net differs from its length times the fitted clock figure by
        more than 2%.
-     - tree stage log of release-f, trunk and leaf net both at +0.0%;
+     - tree stage log of release-f and release-g, trunk and leaf net both at +0.0%;
        ``make fault-clock-estimate`` fails on the platform's figures as
        release 1.0 used them, at +13.0%
    * - T2
@@ -218,7 +218,7 @@ Release 1.1 plan
        on them is fixed. The route stage stops below 90% of a trunk net's
        length on those layers. The rule of the global-route stage that
        matched no net is removed.
-     - release-f record: the four trunk nets have 98.5 to 99.8% of their
+     - release-f and release-g: the four trunk nets have 98.5 to 99.8% of their
        length on Metal4 and Metal5 at 0.40 um; the check failed on
        tree-a's centre net (0.0%) and on release-e's four trunk nets
    * - T3

@@ -8,7 +8,7 @@ it with the Liberty models or with the netlist and SPEF. What the ports do is
 given in the Cannonball-TDU interface manual.
 
 Every figure below names the run it comes from. The layout is that of
-release 1.0, run release-e at commit 335463b, whose whole sign-off run ended
+release 1.1, run release-g at commit f1b8227, whose whole sign-off run ended
 SIGNOFF PASS.
 
 Outline
@@ -21,11 +21,11 @@ flush with its west or east edge.
 ===================== ================================================ =========
 Figure                Value                                            Run
 ===================== ================================================ =========
-Die                   2857.44 x 1924.02 um (5,497,772 um2)             release-e
-Core                  2806.56 x 1871.10 um from (25.44, 26.46) um      release-e
-West SRAM strip       x from 25.44 to 809.92 um, y from 331.72 to      release-e
+Die                   2857.44 x 1924.02 um (5,497,772 um2)             release-g
+Core                  2806.56 x 1871.10 um from (25.44, 26.46) um      release-g
+West SRAM strip       x from 25.44 to 809.92 um, y from 331.72 to      release-g
                       1897.56 um
-East SRAM strip       x from 2047.52 to 2832.00 um, y from 331.72 to   release-e
+East SRAM strip       x from 2047.52 to 2832.00 um, y from 331.72 to   release-g
                       1897.56 um
 ===================== ================================================ =========
 
@@ -56,9 +56,9 @@ VSS   TopMetal1 37     2.2        44.34         2765.94      75.6       25.83 to
 ===== ========= ====== ========== ============= ============ ========== ====================
 
 The x positions are strap centres, from the LEF abstract of route-s6b. The
-power-grid stage has not changed since, so release-e has the same straps.
+power-grid stage has not changed since, so release-g has the same straps.
 
-The drop analysis of release-e assumed horizontal TopMetal2 straps every
+The drop analysis of release-g assumed horizontal TopMetal2 straps every
 100 um from y = 50 um to y = 1850 um, feeding every TopMetal1 strap that
 they cross. That gives 19 feed points on each strap and 703 on each net.
 ``make power-sources`` writes these points from the power grid. A SoC grid
@@ -68,8 +68,8 @@ the feed points, and the drop must then be analysed again with them.
 =================================== ========================= ===========
 Figure                              Value                     Run
 =================================== ========================= ===========
-Power, workload at the slow corner  20.7 mW                   release-e
-Static drop, worse rail             0.133% (1.44 mV)          release-e
+Power, workload at the slow corner  20.0 mW                   release-g
+Static drop, worse rail             0.156% (1.69 mV)          release-g
 Static drop limit                   3% of 1.08 V (32.4 mV)
 =================================== ========================= ===========
 
@@ -81,15 +81,15 @@ Clock
 
 ``clk`` comes from the SoC clock root and must be driven by a buffer of at
 least ``sg13g2_buf_8`` strength, which is the driver the SDC assumes. Inside,
-an ``sg13g2_buf_16`` at the pin drives the block's own tree down to 5,280
+an ``sg13g2_buf_16`` at the pin drives the block's own tree down to 5,279
 register and 8 SRAM clock pins. The clock gates open while ``scan_en`` is 1.
 
 ================================================ ========= ====== ===========
 Figure                                           Value     Limit  Run
 ================================================ ========= ====== ===========
-Insertion delay, slow corner, extracted at +12%  2.365 ns  2.7 ns release-e
-Skew, slow corner, extracted at +12%             0.512 ns  0.6 ns release-e
-Clock-pin slew, typical corner                   60 ps     150 ps release-e
+Insertion delay, slow corner, extracted at +12%  1.987 ns  2.7 ns release-g
+Skew, slow corner, extracted at +12%             0.392 ns  0.6 ns release-g
+Clock-pin slew, typical corner                   67 ps     150 ps release-g
 ================================================ ========= ====== ===========
 
 Reset
@@ -148,15 +148,15 @@ The scan ports are quiet in the functional mode, and a quarter of the period
 is left to the test controller on each side. The functional ports keep their
 budgets while shifting.
 
-Worst slacks of release-e's sign-off run on these constraints:
+Worst slacks of release-g's sign-off run on these constraints:
 
 ====== =========== =========== =========== ===========
 Corner Setup, func Hold, func  Setup,      Hold, shift
                                shift
 ====== =========== =========== =========== ===========
-slow   +0.171 ns   +0.228 ns   +9.364 ns   +0.228 ns
-typ    +2.613 ns   +0.146 ns   +9.498 ns   +0.146 ns
-fast   +3.177 ns   +0.058 ns   +9.572 ns   +0.058 ns
+slow   +0.018 ns   +0.246 ns   +9.388 ns   +0.246 ns
+typ    +2.725 ns   +0.123 ns   +9.511 ns   +0.123 ns
+fast   +3.266 ns   +0.044 ns   +9.578 ns   +0.044 ns
 ====== =========== =========== =========== ===========
 
 The Liberty models hold the port arcs only. They were written without the SDC's driving cells, so
@@ -184,20 +184,20 @@ Chain Input          Output          Flip-flops
 4     ``scan_in[4]`` ``scan_out[4]`` 660
 5     ``scan_in[5]`` ``scan_out[5]`` 660
 6     ``scan_in[6]`` ``scan_out[6]`` 660
-7     ``scan_in[7]`` ``scan_out[7]`` 660
+7     ``scan_in[7]`` ``scan_out[7]`` 659
 ===== ============== =============== ==========
 
-The lengths are those of release-e, 5,280 flip-flops in all with the
+The lengths are those of release-g, 5,279 flip-flops in all with the
 register clones. Every chain shifts through exactly its length with
-``rst_n`` low and high (release-e, ``make check-scan-shift``).
+``rst_n`` low and high (release-g, ``make check-scan-shift``).
 
 Left to the chip
 ----------------
 
 - Metal fill. The block holds filler cells only and no metal fill, and the
-  metal density rules were not checked in release-e.
+  metal density rules were not checked in release-g.
 - The SRAM layouts. The kit's DRC deck treated the SRAMs as black boxes in
-  release-e.
+  release-g.
 - The whole TopMetal2 layer, with the supply grid described under Power.
 - The drop in the SoC grid, on top of the block's own.
 
@@ -207,7 +207,7 @@ Hand-off files
 ``make views`` writes the hand-off files into ``build/views`` (``VIEWS_DIR``
 selects another folder), and ``make views-check`` reads them back in a fresh
 session for each corner and mode and fails on a missing file or a failed
-read. The views of release-e pass this check, with the slacks of its
+read. The views of release-g pass this check, with the slacks of its
 sign-off run to within 5 ps.
 
 ========================== =============================================================

@@ -279,8 +279,8 @@ it delays each clock leaf that arrives more than 0.5 ns ahead of the latest
 register, and gives each SRAM clock pin more than 0.45 ns ahead a buffer
 beside it, and it reports what it did.
 
-The chains of release-f, the first clean run of this tree stage, delay
-these parts of the tree:
+The chains of release 1.1 (release-f and release-g alike) delay these
+parts of the tree:
 
 ============================ ====== ======= ============================================
 Chain ahead of               Chains Buffers Reason
@@ -302,7 +302,7 @@ Repeaters, spurs, branches,  6      6       The spur side and single branches th
 gate buffers                                the target sooner than the centre
 ============================ ====== ======= ============================================
 
-The counts come from the tree stage's log of release-f
+The counts come from the tree stage's log of release-g
 (``scripts/chain_summary.py``), 286 buffers in 187 chains against 463 in
 release-e.
 
@@ -321,12 +321,12 @@ and release 1.1 aims at 2.5 ns and 0.45 ns after detailed routing, before
 the ECO stage.
 
 The trees of release-e (release 1.0, balanced on the platform's signal
-figure, trunk on Metal2 and Metal3) and release-f (this tree stage), over
-5,280 and 5,279 register and 8 SRAM clock pins at the slow corner
-(``scripts/clock_tree.tcl``):
+figure, trunk on Metal2 and Metal3) and release-g (release 1.1, this tree
+stage), over 5,280 and 5,279 register and 8 SRAM clock pins at the slow
+corner (``scripts/clock_tree.tcl``):
 
 =================================== ============ ============
-Figure                              release-e    release-f
+Figure                              release-e    release-g
 =================================== ============ ============
 Balancing chain buffers             463          286
 Clock buffers and inverters, final  1,710        1,225
@@ -336,14 +336,13 @@ Insertion delay, tree stage         2.619 ns     2.085 ns
 Skew, routed, extracted             0.893 ns     0.402 ns
 Insertion delay, routed, extracted  2.365 ns     1.995 ns
 Leaves delayed by the ECO stage     307          0
-Skew after the ECO stage            0.512 ns     0.388 ns
-Insertion delay after the ECO stage 2.365 ns     1.895 ns
+Skew after the ECO stage            0.512 ns     0.392 ns
+Insertion delay after the ECO stage 2.365 ns     1.987 ns
 =================================== ============ ============
 
-Release-f's sign-off failed on one trunk net that the ECO stage left open
-(runs/release-1.1.rst), so its figures after the ECO stage rest on partial
-parasitics below one branch. The trunk nets of release-f after detailed
-routing:
+Release-g's stages up to detailed routing are those of release-f, its
+first clean run, whose ECO stage left one trunk net open
+(runs/release-1.1.rst). The trunk nets of both after detailed routing:
 
 ============================ ======== ======================================
 Net                          Length   On Metal4 and Metal5, at 0.40 um
@@ -550,8 +549,8 @@ other crossings changes the feed points and needs the analysis again.
 ================================== =================== ===========
 Figure                             Value               Run
 ================================== =================== ===========
-Power, workload, slow corner       20.7 mW             release-e
-Static drop, worse rail            0.133% (1.44 mV)    release-e
+Power, workload, slow corner       20.0 mW             release-g
+Static drop, worse rail            0.156% (1.69 mV)    release-g
 ================================== =================== ===========
 
 Release-e draws about half of the plan's lower bound, and most of the
@@ -578,15 +577,21 @@ clock, 5.58 mW in the 698 tree buffers that pass every edge and 6.13 mW in
 the 1,348 registers on the ungated clock. The power check divides the total
 as follows:
 
-================================== =================== ===========
-Group                              Power               Run
-================================== =================== ===========
-Clock network, buffers and gates   6.26 mW             release-e
-Registers                          7.13 mW             release-e
-Combinational cells                5.31 mW             release-e
-SRAMs                              1.96 mW             release-e
-Total, with 0.09 mW of leakage     20.66 mW            release-e
-================================== =================== ===========
+================================== ============ ============
+Group                              release-e    release-g
+================================== ============ ============
+Clock network, buffers and gates   6.26 mW      5.94 mW
+Registers                          7.13 mW      7.17 mW
+Combinational cells                5.31 mW      4.93 mW
+SRAMs                              1.96 mW      1.96 mW
+Total, with leakage                20.66 mW     20.00 mW
+Cell area                          736,750 um2  711,515 um2
+================================== ============ ============
+
+Release 1.1 (release-g) saves its 0.66 mW in the clock network (177 fewer
+balancing buffers and no delayed leaves) and in combinational cells (346
+fewer setup buffers placed on the global routes). The buffers that each
+repair step added in both releases are listed in runs/release-1.1.rst.
 
 Interfaces and timing budgets
 -----------------------------

@@ -381,6 +381,16 @@ figure.
      - 3
      - 711,515
      - release-1.1.rst
+   * - release-g
+     - f1b8227
+     - release 1.1: make signoff from a clean clone with an empty build, the ECO stage routing the open trunk net again, SIGNOFF PASS, 29 pass, own checks pass; then --release
+     - 0.018
+     - 0.000
+     - 0.044
+     - 0
+     - 0
+     - 711,515
+     - release-1.1.rst
 
 Probes beside the runs
 ----------------------
@@ -388,7 +398,9 @@ Probes beside the runs
 ``make check-antenna-strict`` (scripts/README.rst) read the final GDS of
 release-d in 14 min 51 s and that of release-e in 13 min 39 s, on 4 threads,
 with the same result: PASS, worst ratio 206.8 against the probe's limit of
-220, on three SRAM data-pin gates (release-1.0.rst).
+220, on three SRAM data-pin gates (release-1.0.rst). On the GDS of
+release-f and release-g, with the SRAM pin diodes, it found no gate over
+200 (release-1.1.rst).
 
 ``scripts/clock_trace.tcl`` traced every clock sink of release-e through the
 tree stage's database on placement estimates and through the routed

@@ -9,6 +9,9 @@ and Metal5 with its double-width rule, spur branches sit at the centre of
 their loads (runs/tree-1.1.rst), the repair margins come from the
 correlation of estimates with extraction (runs/wire_correlation.rst), and
 SRAM input pins of nets that reach Metal5 get a diode beside the pin.
+Release 1.1 is run release-g at commit f1b8227. Its first clean run,
+release-f, failed sign-off on one net, and release-g adds the ECO stage's
+repair of open nets.
 
 Release run, release-f
 ----------------------
@@ -252,11 +255,113 @@ per load. Fewer balancing chains left more hold to repair after the tree
 (226 buffers against 90), and the lighter estimates left less setup to repair on the global
 routes (114 buffers against 460).
 
-Next run
---------
+Release run, release-g
+----------------------
 
-release-g is the same flow with the ECO stage's open-net repair, from a
-clean clone of commit f1b8227 and an empty build folder. Release 1.1 is
-recorded from it once it signs off. Left open until then: the hand-off
-views and the integration notes' clock figures, the README's table, and
-and the figures after the ECO stage on a whole layout.
+Commit f1b8227, the flow of release-f with the ECO stage's repair of open
+nets, started at 21:18 from a clean clone of main with build/ a link to a
+new, empty folder under /var/cache, on 8 threads, beside other work on the
+machine for its first hour. The pending list was empty, and the lock check
+found the locked limits, testbench and vectors unchanged. Every stage up to
+detailed routing wrote the same database as release-f (``5_route.odb`` is
+the same file). ``make signoff`` ended after 2 h 21 min 37 s (16.1 GB at
+most) in SIGNOFF PASS at ``tdu`` with 29 checks passed, and record wrote
+runs/signoff.csv::
+
+    PASS  parasitics   3 of 3 items passed, 138 s
+    PASS  routing      6 of 6 items passed, 573 s
+    PASS  lvs          10 of 10 items passed, 891 s
+    PASS  drc          3 of 3 items passed, 2222 s
+    SIGNOFF PASS tdu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/tdu.toml --release --out build/signoff/release``, in 15 min 22 s,
+followed on the same build and passed with 30 checks, record comparing
+the figures with the runs/signoff.csv just written (17 of 17)::
+
+    PASS  drc          3 of 3 items passed, 898 s
+    PASS  lvs          10 of 10 items passed, 915 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The kit's extra DRC rules were left out, as the ``--release`` run does
+above 10,000 cells.
+
+The ECO stage repaired as in release-f, then found and routed the open
+net again::
+
+    repaired: setup slow 0.206 ns (total 0.000), hold slow 0.242 ns, hold fast 0.050 ns
+    open nets, round 1: 1 clock_centre_net12424
+    open nets, round 2: 0
+    trunk layers: clock_centre_net12424, 1246.9 um, 99.1% on Metal4 to TopMetal1: Metal2 3.8 um at 0.20 um, Metal3 6.9 um at 0.20 um, Metal4 454.7 um at 0.40 um, Metal5 781.5 um at 0.40 um
+    eco, extracted: setup slow -0.023 ns (total -0.023), hold slow 0.246 ns, hold fast 0.052 ns
+
+The last line's miss is the ``scan_en`` path of the flow's own session,
+described under release-f. Every own check passed on the final database
+and sign-off's slow SPEF, and each failed on its bad input:
+
+============= ======================================================= ======
+Check         Result                                                  Verdict
+============= ======================================================= ======
+utilization   51.97% of 5,251,354 um2                                 pass
+four-state    no control output X or Z from the first cycle of reset  pass
+latency       10 cycles on the final netlist, bench passed            pass
+scan shift    8 chains (seven of 660, one of 659), each through       pass
+              exactly its length, with ``rst_n`` at 0 and at 1
+clock tree    insertion delay 1.987 ns, skew 0.392 ns, extracted      pass
+stage balance ratio +0.611, range +0.727, background +0.018 ns,       pass
+              spread 0.709 ns
+TopMetal2     no shape in the GDS                                     pass
+============= ======================================================= ======
+
+The views, read back in fresh sessions by ``make views-check``:
+
+====== ============ ============ ============ ============
+Corner Setup, func  Hold, func   Setup, shift Hold, shift
+====== ============ ============ ============ ============
+slow   +0.018 ns    +0.246 ns    +9.388 ns    +0.246 ns
+typ    +2.725 ns    +0.123 ns    +9.511 ns    +0.123 ns
+fast   +3.267 ns    +0.043 ns    +9.578 ns    +0.043 ns
+====== ============ ============ ============ ============
+
+The strict antenna probe on release-g's GDS found no gate over 200.
+
+Release-g against release-e, from the two sign-off reports
+(``scripts/compare_reports.py``); every figure that moved by more than 2%
+is listed:
+
+================================== ============ ============ ========
+Figure                             release-e    release-g    Change
+================================== ============ ============ ========
+setup, func, slow corner           +0.171 ns    +0.018 ns    -89%
+hold, fast corner                  +0.058 ns    +0.044 ns    -24%
+hold, typical corner               +0.145 ns    +0.123 ns    -16%
+hold, slow corner                  +0.228 ns    +0.246 ns    +8%
+clock latency, sign-off            1.906 ns     1.624 ns     -15%
+clock skew, sign-off               0.488 ns     0.373 ns     -23%
+port skew                          0.347 ns     0.054 ns     -85%
+clock-pin slew, typical corner     59.6 ps      67.4 ps      +13%
+power, workload, slow corner       20.66 mW     20.00 mW     -3.2%
+internal power                     13.72 mW     13.21 mW     -3.7%
+switching power                    6.85 mW      6.70 mW      -2.2%
+clock network power                6.26 mW      5.94 mW      -5.1%
+register power                     7.13 mW      7.17 mW      +0.6%
+combinational power                5.31 mW      4.93 mW      -7.2%
+SRAM power                         1.96 mW      1.96 mW      0
+cell area                          736,750 um2  711,515 um2  -3.4%
+placed cells                       43,727       42,316       -3.2%
+vias                               311,924      303,540      -2.7%
+wire on Metal4                     281,951 um   265,728 um   -5.8%
+wire on TopMetal1                  70,695 um    79,549 um    +12.5%
+static drop, worse rail            0.133%       0.156%       +17%
+================================== ============ ============ ========
+
+The clock figures fell with the tree balanced on fitted figures and the
+trunk on Metal4 and Metal5, the port skew with them, and the clock-pin
+slew rose within its limit of 150 ps as leaves lost their balancing
+chains. Power and cell area fell with 177 fewer balancing buffers, no
+delayed leaves and 346 fewer setup buffers on the global routes. The wire
+moved from Metal4 to TopMetal1 with the branches that cross the strips,
+and the static drop follows the power map. The setup and hold slacks are
+explained under release-f; the worst setup path is the same SRAM read of
+bank 6. Wire length, utilization, the cell counts of synthesis, the SRAM
+power and the DRC and LVS results moved by less than 2% or not at all.

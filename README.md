@@ -10,60 +10,52 @@ eight 1024x64 SRAMs.
 
 ![routed tdu](runs/route.png)
 
-The picture is release 1.0, the routed design of run release-e
+The picture is release 1.1, the routed design of run release-g
 (`make route-image`): the two SRAM strips at the west and east edges with
 their channels, the logic between them and the wires that cross from the
 channels to the centre.
 
 ## Status
 
-Release 1.0 is run release-e at commit 335463b, signed off: one `make
-signoff` from a clean clone, with build/ a link to a new, empty folder,
-built every stage on 8 threads in 2 h 16 min and ended in SIGNOFF PASS with
-29 checks, and `signoff run signoff/tdu.toml --release` passed with 30
-(runs/release-1.0.rst). DEVELOPERS.md says how to rebuild it; nothing since
-changes what that commit builds. The table below gives its figures.
+Release 1.1 is run release-g at commit f1b8227. One `make signoff` from a
+clean clone, with build/ a link to a new, empty folder, built every stage
+from synthesis to the GDS and the hand-off views on 8 threads in 2 h 22 min,
+and its whole sign-off run ended in SIGNOFF PASS at `tdu` with 29
+checks passed, writing runs/signoff.csv with `--record`. Every project
+check passes on the same layout and fails on its bad input. `signoff run
+signoff/tdu.toml --release` then passed on the same build with 30 checks
+in 15 min, the record within 2% (runs/release-1.1.rst). The pending list
+is empty. Every target of release 1.1 is met; what sign-off and the
+project's checks leave unchecked is listed below the table.
 
-Release 1.1, which changes the flow only, is open. Its first clean run,
-release-f at commit 7c03a35, built every stage from an empty build folder
-and met the clock targets before the ECO stage, but sign-off failed on one
-net that the ECO stage's detailed routing left open (runs/release-1.1.rst):
+Release 1.1 changed the flow only; the RTL, the outline, the pins and the
+SRAM places are release 1.0's:
 
 - Every stage that estimates wires reads figures fitted from release-e's
   extraction (runs/wire_fit.rst); estimates and extraction are compared in
   runs/wire_correlation.rst, which also sets the repair margins.
 - Before the ECO stage the routed, extracted tree has 0.402 ns of skew and
-  1.995 ns of insertion delay (targets 0.45 and 2.5 ns; release-e 0.893
+  1.995 ns of insertion delay (targets 0.45 and 2.5 ns; release 1.0 0.893
   and 2.365 ns). The ECO stage's leaf-delay pass delayed no leaf (307 in
-  release-e). The tree has 286 balancing buffers against 463, and 1,225
+  release 1.0). The tree has 286 balancing buffers against 463, and 1,225
   buffers and inverters in all against 1,710.
 - The four trunk nets route on Metal4 and Metal5 at double width, 98.5 to
-  99.8% of their length after detailed routing, and the route stage stops
-  below 90%. The global-route stage's rule that matched no net is removed.
+  99.8% of their length after detailed routing, and the route and ECO
+  stages stop below 90%. The global-route stage's rule that matched no net
+  is removed.
 - Repair on the global routes ends at -0.024 ns, within its margin of
-  0.05 ns, against -0.453 ns behind rebuffer chains in release-e.
+  0.05 ns, against -0.453 ns behind rebuffer chains in release 1.0.
 - SRAM input pins of nets that reach Metal5 get a diode beside the pin
-  (417 in release-f).
-- Open: the ECO stage's detailed routing rerouted the trunk's centre net
-  (`clock_centre_net12424`, double-width rule) and left the pin of one
-  branch buffer unconnected, with three minimum-area shapes on the same
-  net. Sign-off failed on routing (the open and the three shapes) and
-  parasitics (the same net), and the read-back of the views failed on it;
-  its other checks that had ended by then passed, setup, hold, electrical,
-  power and IR drop among them. The stage's own checks did not see it,
-  since `design_is_routed` only asks that every net has a wire. The ECO
-  stage is to check for open nets after its last routing and route them
-  again, and its detailed routing of a trunk net is to be understood,
-  before the next clean run.
-- With the one net open, release-f's sign-off read 19.99 mW against
-  20.66 mW (clock network 5.93 against 6.26 mW), 711,515 um2 of cells
-  against 736,750, setup +0.018 ns and hold +0.027 ns against +0.171 and
-  +0.058 ns; the record gives the worst paths. A clean run with the ECO
-  stage's repair of open nets (release-g, commit f1b8227) is to record
-  release 1.1; the hand-off views, the integration notes' clock figures
-  and the README's table stay release 1.0's until then.
-- The strict antenna probe found no gate over 200 on release-f's GDS,
-  against three SRAM data-pin gates at 200.8 to 206.8 on release-e's.
+  (417); the strict antenna probe found no gate over 200 on its GDS (release 1.0: three SRAM data-pin gates at 200.8 to 206.8).
+- Power 20.00 mW against 20.66 mW (clock network 5.94 against
+  6.26 mW), cell area 711,515 um2 against 736,750.
+- The first clean run, release-f at commit 7c03a35, failed sign-off on
+  the trunk's centre net, which the ECO stage's routing left open; the ECO
+  stage now routes such nets again and checks the trunk layers.
+
+Release 1.0 is run release-e at commit 335463b (runs/release-1.0.rst);
+DEVELOPERS.md says how to rebuild it, and nothing since changes what that
+commit builds.
 
 Known weaknesses, as they stand:
 
@@ -82,39 +74,52 @@ Known weaknesses, as they stand:
   read 200.8 to 206.8 against the antenna rule's 200 when a diode that
   only a higher metal joins gets no credit (`make check-antenna-strict`).
   Release 1.1 addresses all four.
+- Setup ends at +0.018 ns and hold at +0.044 ns, below release 1.0's
+  +0.171 and +0.058 ns. The worst setup path, an SRAM read of bank 6, lost
+  0.19 ns between the ECO stage's repair on estimates and its final
+  extraction, against an ECO margin of 0.2 ns (0.3 ns in release 1.0); on
+  release-f's global routes 5% of the endpoints lost more than 75 ps once
+  routed, more than the 0.05 ns margin of that repair
+  (runs/wire_correlation.rst). Fewer balancing chains left more hold to
+  repair after the tree (226 buffers against 90).
 - The fitted placement figures still differ from extraction net by net
-  (long clock nets' wire delay at a median of 0.68 times extraction on
-  release-e), so release-f's routed tree spreads 0.402 ns where the tree
-  stage balanced it to 0.270 ns on estimates.
-- Fewer balancing chains left more hold to repair after the tree in
-  release-f (226 buffers against 90).
+  (long clock nets' wire delay at a median of 0.68 to 0.75 times
+  extraction), so the routed tree spreads 0.402 ns where the tree stage
+  balanced it to 0.270 ns on estimates.
+- The ECO stage's detailed routing, in a session of its own, rips up the
+  trunk's centre net with its double-width rule and leaves a pin open
+  (release-f); the stage's repair of open nets routes it again (release-g),
+  but why the router does so is not known.
 
-The figures below are from the runs named in each row; release-e is the
-release.
+The figures below are from the runs named in each row; release-g is the
+release, and figures that moved from release 1.0 give its value beside.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice-pair cycles (bench workload) | at most 8,200 | 8,196 | bench `test=workload` | 1b11c0f |
-| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-e, `make check-latency` | 335463b |
-| Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,586 cells without buffers and ties, 38,665 with them, and 8 SRAMs | release-e, sign-off's size check | 335463b |
-| SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-e | 335463b |
-| Starting utilization | 52% | 51.97% | release-e | 335463b |
-| Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-e | 335463b |
-| Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.011 ns, TNS -0.075 ns | release-e | 335463b |
-| Global route | no overflow | none, 15 rounds, 1 min 3 s | release-e | 335463b |
-| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.938 ns (+0.928, +1.109, +0.171 ns), extracted | release-e | 335463b |
-| Setup, routed, every corner and mode | no negative slack | +0.171 ns, func at the slow corner | release-e | 335463b |
-| Hold, routed, every corner and mode | no negative slack | +0.058 ns at the fast corner | release-e | 335463b |
-| Clock insertion delay and skew | 2.7 ns and 0.6 ns | 2.365 ns and 0.512 ns, extracted | release-e, `make check-clock-tree` | 335463b |
-| DRC and LVS, kit decks | clean | both pass, DRC 31 minutes (13 in the `--release` run) | release-e | 335463b |
-| Power, workload at the slow corner | 40 to 60 mW planned | 20.7 mW | release-e | 335463b |
-| Static IR drop | 3% per rail | 0.133% (1.44 mV) on the worse rail | release-e | 335463b |
+| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-g, `make check-latency` | f1b8227 |
+| Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,586 cells without buffers and ties, 38,665 with them, and 8 SRAMs | release-g, sign-off's size check | f1b8227 |
+| SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-g | f1b8227 |
+| Starting utilization | 52% | 51.97% | release-g | f1b8227 |
+| Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-g | f1b8227 |
+| Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.031 ns, TNS -0.106 ns (release 1.0: -0.011, -0.075 ns) | release-g | f1b8227 |
+| Global route | no overflow | none | release-g | f1b8227 |
+| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.709 ns (+0.611, +0.727, +0.018 ns), extracted (release 1.0: 0.938 ns) | release-g | f1b8227 |
+| Setup, routed, every corner and mode | no negative slack | +0.018 ns, func at the slow corner (release 1.0: +0.171 ns) | release-g | f1b8227 |
+| Hold, routed, every corner and mode | no negative slack | +0.044 ns at the fast corner (release 1.0: +0.058 ns) | release-g | f1b8227 |
+| Clock insertion delay and skew, after the ECO stage | 2.7 ns and 0.6 ns | 1.987 ns and 0.392 ns, extracted (release 1.0: 2.365 and 0.512 ns) | release-g, `make check-clock-tree` | f1b8227 |
+| Clock insertion delay and skew, before the ECO stage | 2.5 ns and 0.45 ns | 1.995 ns and 0.402 ns, extracted (release 1.0: 2.365 and 0.893 ns) | release-g | f1b8227 |
+| Clock buffers and inverters | fewer than release 1.0 | 1,225 (release 1.0: 1,710) | release-g | f1b8227 |
+| DRC and LVS, kit decks | clean | both pass, DRC 37 minutes | release-g | f1b8227 |
+| Power, workload at the slow corner | below release 1.0 | 20.00 mW, clock network 5.94 mW (release 1.0: 20.66 and 6.26 mW) | release-g | f1b8227 |
+| Static IR drop | 3% per rail | 0.156% (1.69 mV) on the worse rail (release 1.0: 0.133%) | release-g | f1b8227 |
 | Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs pass, lines 100% (909 of 909), branches 100% (287 of 287), mutants 30 of 30 and 20 of 20 caught, none surviving | release-e | 335463b |
-| Scan chains | 8 chains of at most 800 | 8 of 660 with the clones, shift passes | release-e, `make check-scan-shift` | 335463b |
-| TopMetal2 | nothing drawn | no shape in the GDS | release-e | 335463b |
-| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 60 ps at the typical corner | release-e | 335463b |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30 | release-e | 335463b |
-| CI (`.ci/run`) in a fresh clone | about 20 minutes | 3 min 19 s, test and flow side by side | CI of 335463b | 335463b |
+| Scan chains | 8 chains of at most 800 | 8 chains, shift passes on the final database | release-g, `make check-scan-shift` | f1b8227 |
+| TopMetal2 | nothing drawn | no shape in the GDS | release-g | f1b8227 |
+| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 67 ps at the typical corner (release 1.0: 60 ps) | release-g | f1b8227 |
+| Antenna, diodes credited only below the layer checked | ratio 200 | on its GDS (release 1.0: three SRAM data-pin gates at 200.8 to 206.8)R | release-g, `make check-antenna-strict` | f1b8227 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30, record 17 of 17 | release-g | f1b8227 |
+| CI (`.ci/run`) in a fresh clone | about 20 minutes | 4 min 35 s, test and flow side by side | CI of 3695d73 | 3695d73 |
 
 The cell counts in the table are sign-off's, on the synthesized netlist:
 the SRAMs are left out, and the one delay cell counts as a buffer.
@@ -129,10 +134,7 @@ typical-only data) are estimates. Left unchecked: the SRAMs' insides (DRC
 and LVS read each SRAM as a black box), metal density and fill, which the
 chip adds, the kit's extra DRC rules (the `--release` run leaves them out
 above 10,000 cells), glitch power, and the scan mode beyond the chains'
-shift. Three SRAM data-pin gates read an antenna ratio of 200.8 to 206.8
-against the rule's 200 when diodes that only a higher metal joins get no
-credit (`make check-antenna-strict`, release-e); sign-off's antenna check
-passes them.
+shift.
 
 ## Using it
 
