@@ -56,9 +56,30 @@ proc pin_distance {net} {
     return [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
 }
 
+# estimated wire resistance of a two-pin net, from its wire delay at the
+# slow corner taken as Elmore's R (C/2 + Cpin)
+proc estimated_wire_res {net} {
+    foreach iterm [$net getITerms] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            set driver $pin
+        } else {
+            set load $pin
+        }
+    }
+    set delay [expr {[get_property $load arrival_max_rise] - [get_property $driver arrival_max_rise]}]
+    set lib_pin [lindex [get_lib_pins [get_property [get_cells -of_objects $load] ref_name]/[get_property $load lib_pin_name]] 0]
+    set load_cap [expr {[get_property $lib_pin capacitance] * 1e-12}]
+    return [expr {$delay * 1e-9 / ([estimated_wire_cap $net] / 2 + $load_cap)}]
+}
+
+# Capacitance must be within 2% of the fitted clock figure. Resistance is
+# read back from the wire delay, which the delay calculator's reduced model
+# gives about 3% low, so it must be within 10%, and only on nets over
+# 200 um, where the wire delay is large enough to read.
 proc check_clock_estimate {nets} {
     global wire_rc_clock
-    set capacitance [lindex $wire_rc_clock 1]
+    lassign $wire_rc_clock resistance capacitance
     set faults 0
     foreach net $nets {
         set length [pin_distance $net]
@@ -70,9 +91,18 @@ proc check_clock_estimate {nets} {
         if {abs($error) > 0.02} {
             incr faults
         }
+        if {$length < 200} continue
+        set estimated [estimated_wire_res $net]
+        set expected [expr {$length * $resistance * 1e3}]
+        set error [expr {$estimated / $expected - 1}]
+        puts [format "clock estimate: %s, %.1f um, %.1f ohm estimated, %.1f ohm at the fitted clock figure, %+.1f%%" \
+            [$net getName] $length $estimated $expected [expr {100 * $error}]]
+        if {abs($error) > 0.10} {
+            incr faults
+        }
     }
     if {$faults} {
-        error "$faults clock nets are not estimated on the fitted clock figure"
+        error "$faults clock estimates are not on the fitted clock figure"
     }
 }
 

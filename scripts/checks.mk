@@ -136,7 +136,8 @@ check-clock-estimate:
 	CHECK_DB=$(TREE_DB) $(CHECK_OPENROAD) tests/cases/own/clock_estimate.tcl 2>&1 | $(CHECK_QUIET) | tee $(CHECKS_BUILD)/clock_estimate.log
 
 fault-clock-estimate:
-	$(call expect_failure,clock_estimate-fault,CHECK_DB=$(TREE_DB) WIRE_FIGURES=platform $(CHECK_OPENROAD) tests/cases/own/clock_estimate.tcl,not estimated on the fitted clock figure)
+	$(call expect_failure,clock_estimate-fault,CHECK_DB=$(TREE_DB) WIRE_FIGURES=platform $(CHECK_OPENROAD) tests/cases/own/clock_estimate.tcl,not on the fitted clock figure)
+	$(call expect_failure,clock_estimate-resistance-fault,CHECK_DB=$(TREE_DB) WIRE_FIGURES=platform-resistance $(CHECK_OPENROAD) tests/cases/own/clock_estimate.tcl,1 clock estimates are not on the fitted clock figure)
 
 # Placement and global-route estimates against the extracted routed wires,
 # with the platform's wire figures and the fitted ones of WIRE_RC when that

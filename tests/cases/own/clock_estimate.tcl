@@ -1,5 +1,6 @@
 # the tree stage's estimate check on a built tree, with the fitted clock
-# figure (as the stage balances) or with the platform's figures
+# figure (as the stage balances), with the platform's figures, or with the
+# platform's resistance alone
 source flow/setup.tcl
 read_db $::env(CHECK_DB)
 design_settings
@@ -23,6 +24,13 @@ if {[info exists ::env(WIRE_FIGURES)] && $::env(WIRE_FIGURES) eq "platform"} {
             }
         }
     }
+} elseif {[info exists ::env(WIRE_FIGURES)] && $::env(WIRE_FIGURES) eq "platform-resistance"} {
+    # the platform's clock resistance with the fitted capacitance, which
+    # only the resistance check can see
+    set channel [open $platform/setRC.tcl]
+    regexp -line {^set_wire_rc -clock -resistance (\S+)} [read $channel] -> resistance
+    close $channel
+    set_corner_rc [list $resistance [lindex $wire_rc_clock 1]]
 } else {
     set_corner_rc $wire_rc_clock
 }
