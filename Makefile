@@ -92,7 +92,7 @@ pdn: scan
 # placement
 .PHONY: global-place place report image
 global-place: pdn
-	$(call stage,3_1_global_place,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/place.tcl flow/clone.tcl flow/stitch.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/2_3_pdn.hash,\
+	$(call stage,3_1_global_place,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/place.tcl flow/capture.tcl flow/spares.tcl flow/clone.tcl flow/stitch.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/2_3_pdn.hash,\
 	  $(OPENROAD) flow/place.tcl)
 
 place: global-place
@@ -175,6 +175,7 @@ cases:
 # integration runs it
 ci-flow:
 	$(MAKE) check-placed check-placed-fault early CHECKED_STAGE=global-place
+	$(MAKE) check-spares fault-spares SPARE_DB=$(FLOW_BUILD)/3_1_global_place.odb
 
 include flow/back.mk
 include scripts/checks.mk
@@ -190,6 +191,7 @@ signoff: views
 	$(MAKE) -k own-checks own-faults ROUTED_SPEF=$(VIEWS_DIR)/tdu_slow.spef LATENCY_NETLIST=$(VIEWS_DIR)/tdu.v \
 	  > build/own-checks.log 2>&1 & own=$$!; \
 	signoff run signoff/tdu.toml -D build=$(FLOW_BUILD) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	python3 scripts/power_groups.py build/signoff/full/power/instances.tsv | tee build/power_groups.txt || status=1; \
 	wait $$own || status=1; \
 	cat build/own-checks.log; \
 	exit $$status

@@ -45,6 +45,7 @@ set gate_nets {}
 foreach gate $gates {
     set net [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
     lappend gate_nets $net
+    if {[string match spare_* [get_full_name $gate]]} continue
     lassign [centroid [load_pins $net]] x y
     set inst [sta::sta_to_db_inst $gate]
     set master [$inst getMaster]

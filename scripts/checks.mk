@@ -40,9 +40,9 @@ endef
 .PHONY: fault-clock-tree fault-stage-balance fault-latency fault-scan-shift fault-four-state fault-topmetal2 fault-utilization
 .PHONY: wire-fit fault-wire-fit
 
-own-checks: check-utilization check-four-state check-latency check-scan-shift check-clock-tree check-stage-balance check-topmetal2
+own-checks: check-utilization check-four-state check-latency check-scan-shift check-clock-tree check-stage-balance check-topmetal2 check-spares check-capture
 
-own-faults: fault-utilization fault-four-state fault-latency fault-scan-shift fault-clock-tree fault-stage-balance fault-topmetal2
+own-faults: fault-utilization fault-four-state fault-latency fault-scan-shift fault-clock-tree fault-stage-balance fault-topmetal2 fault-spares fault-capture
 
 # clock tree and stage balance, on the routed database
 check-clock-tree:
@@ -150,3 +150,38 @@ wire-correlation:
 	CHECK_DB=$(CORRELATION_REPAIR_DB) WIRE_RC=$(WIRE_RC) CORRELATION_OUT=$(CORRELATION_BUILD) $(CHECK_OPENROAD) scripts/wire_correlation.tcl 2>&1 | $(CHECK_QUIET) | tee $(CORRELATION_BUILD)/global.log
 	CHECK_DB=$(CORRELATION_DB) CHECK_SPEF=$(CORRELATION_SPEF) WIRE_RC=$(WIRE_RC) CORRELATION_OUT=$(CORRELATION_BUILD) $(CHECK_OPENROAD) scripts/wire_correlation.tcl 2>&1 | $(CHECK_QUIET) | tee $(CORRELATION_BUILD)/routed.log
 	python3 scripts/wire_correlation.py $(CORRELATION_BUILD) | tee $(CORRELATION_BUILD)/summary.txt
+
+# Capture registers of the SRAM read data, all 512 bits on the final
+# database with its extraction: a report, not one of the own checks.
+# check-capture fails when a capture flop lies farther than CAPTURE_LIMIT um
+# from its SRAM pin.
+CAPTURE_SPEF ?= $(if $(ROUTED_SPEF),$(ROUTED_SPEF),$(VIEWS_DIR)/tdu_slow.spef)
+CAPTURE_LIMIT ?= 30
+.PHONY: capture-report check-capture fault-capture
+capture-report:
+	@mkdir -p $(CHECKS_BUILD)/capture
+	CHECK_DB=$(ROUTED_DB) CHECK_SPEF=$(CAPTURE_SPEF) CAPTURE_OUT=$(CHECKS_BUILD)/capture $(CHECK_OPENROAD) scripts/capture_report.tcl 2>&1 | $(CHECK_QUIET) | tee $(CHECKS_BUILD)/capture_report.log
+
+check-capture:
+	@mkdir -p $(CHECKS_BUILD)/capture
+	CHECK_DB=$(ROUTED_DB) CHECK_SPEF=$(CAPTURE_SPEF) CAPTURE_OUT=$(CHECKS_BUILD)/capture CAPTURE_LIMIT=$(CAPTURE_LIMIT) $(CHECK_OPENROAD) scripts/capture_report.tcl 2>&1 | $(CHECK_QUIET) | tee $(CHECKS_BUILD)/capture_report.log
+
+fault-capture:
+	@mkdir -p $(CHECKS_BUILD)/capture-fault
+	CAPTURE_DB=$(ROUTED_DB) CAPTURE_FAULT_OUT=$(CHECKS_BUILD)/capture-fault $(CHECK_OPENROAD) tests/cases/own/capture_moved.tcl > $(CHECKS_BUILD)/capture_moved.log 2>&1
+	$(call expect_failure,capture-fault,CHECK_DB=$(CHECKS_BUILD)/capture-fault/capture_moved.odb CHECK_SPEF=$(CAPTURE_SPEF) CAPTURE_OUT=$(CHECKS_BUILD)/capture-fault CAPTURE_LIMIT=$(CAPTURE_LIMIT) $(CHECK_OPENROAD) scripts/capture_report.tcl,farther than)
+
+# Spare-cell islands on a placed or final database, with the SPEF when
+# SPARE_SPEF names one. The fault takes every spare out of the same database.
+SPARE_DB ?= $(ROUTED_DB)
+SPARE_SPEF ?= $(ROUTED_SPEF)
+SPARE_LIMIT ?= 200
+.PHONY: check-spares fault-spares
+check-spares:
+	@mkdir -p $(CHECKS_BUILD)/spares
+	CHECK_DB=$(SPARE_DB) CHECK_SPEF=$(SPARE_SPEF) SPARE_LIMIT=$(SPARE_LIMIT) SPARE_OUT=$(CHECKS_BUILD)/spares $(CHECK_OPENROAD) scripts/spare_report.tcl 2>&1 | $(CHECK_QUIET) | tee $(CHECKS_BUILD)/spare_report.log
+
+fault-spares:
+	@mkdir -p $(CHECKS_BUILD)/spare_report-fault
+	SPARE_DB=$(SPARE_DB) SPARE_FAULT_OUT=$(CHECKS_BUILD)/spare_report-fault $(CHECK_OPENROAD) tests/cases/own/spares_removed.tcl > $(CHECKS_BUILD)/spares_removed.log 2>&1
+	$(call expect_failure,spare_report-fault,CHECK_DB=$(CHECKS_BUILD)/spare_report-fault/no_spares.odb SPARE_OUT=$(CHECKS_BUILD)/spare_report-fault $(CHECK_OPENROAD) scripts/spare_report.tcl,no spare islands)
