@@ -73,3 +73,24 @@ views-check:
 .PHONY: route-image
 route-image: finish
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_image.tcl > $(FLOW_BUILD)/route_image.log 2>&1
+
+# Metal-only change of the final database, in a folder of its own:
+# make metal-eco CHANGE=eco/NAME.tcl writes build/metal/NAME/6_final.odb,
+# .def and .gds. METAL_BASE= names another base build, and FINISHED= takes
+# the base as it stands. The stage runs in a second make, so that the base's
+# stages keep their own FLOW_BUILD.
+METAL_BASE ?= $(FLOW_BUILD)
+METAL_ROOT ?= build/metal
+METAL_DIR = $(METAL_ROOT)/$(basename $(notdir $(CHANGE)))
+.PHONY: metal-eco metal-stage
+
+metal-eco: $(FINISHED)
+	@test -n "$(CHANGE)" || { echo "usage: make metal-eco CHANGE=eco/NAME.tcl"; exit 1; }
+	@test -f $(METAL_BASE)/6_final.odb -a -f $(METAL_BASE)/6_final.def || { echo "metal-eco: no 6_final.odb and .def in $(METAL_BASE)"; exit 1; }
+	@$(MAKE) --no-print-directory metal-stage FLOW_BUILD=$(METAL_DIR) METAL_BASE=$(METAL_BASE) CHANGE=$(CHANGE)
+
+metal-stage:
+	$(call stage,6_metal,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/metal_eco.tcl flow/metal_route.tcl flow/eco_opens.tcl flow/trunk_layers.tcl flow/extract.tcl flow/stream.sh scripts/metal_diff.py constraints/tdu_func.sdc $(CHANGE) $(METAL_BASE)/6_final.hash,\
+	  METAL_BASE=$(METAL_BASE) METAL_CHANGE=$(CHANGE) $(OPENROAD) flow/metal_eco.tcl && \
+	  python3 scripts/metal_diff.py $(METAL_BASE)/6_final.def $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_metal_nets.txt && \
+	  flow/stream.sh && python3 scripts/no_topmetal2.py $(FLOW_BUILD)/6_final.gds)

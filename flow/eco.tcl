@@ -66,12 +66,11 @@ foreach net [$block getNets] {
 
 # repair
 # Changed nets are timed on placement estimates, which fall short of the
-# routed wires, so slew and load are repaired with some margin. Repair runs
-# ahead of the incremental route, since inside it the resizer times on the
-# global routes and stops on the nets it has just split (GRT-0703). Changed
-# nets are timed on placement estimates, which read release-e's routed worst
-# path 0.164 ns better than its extraction, so setup is repaired with a
-# margin of 0.2 ns.
+# routed wires, so slew and load are repaired with some margin. Setup is
+# repaired with a margin of 0.3 ns: the block keeps 0.15 ns for a later
+# metal-only change, and with the guides below release-g's worst path lost
+# 0.125 ns between this repair's estimate and the stage's extraction
+# (0.196 ns before them).
 repair_design -slew_margin 10 -cap_margin 10
 
 # clock skew
@@ -117,7 +116,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
     if {!$delayed} break
 }
 
-repair_timing -setup -setup_margin 0.2 -max_passes 50
+repair_timing -setup -setup_margin 0.3 -max_passes 50
 
 # Setup repair removes buffers, some of them on the SRAM pins, so the
 # electrical limits are repaired once more ahead of hold.
@@ -251,7 +250,6 @@ puts "[dict size $changed] cells new or resized"
 
 # Every cell that repair left alone is locked while the new and resized
 # ones are legalised, so that routed neighbours keep their places.
-global_route -start_incremental
 foreach inst $unchanged {
     $inst setPlacementStatus LOCKED
 }
@@ -282,13 +280,49 @@ foreach net [$block getNets] {
     }
 }
 puts "$rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build/5_3_congestion.rpt
+
+# guides
+# The incremental global route updates only what changes while it is open,
+# and repair on placement estimates runs outside it. In release-g it left
+# 36 of the 85 changed nets with their old guides or with none, and
+# detailed routing started from 1,074 violations. Every net is therefore
+# routed globally again, with the global-route stage's layer adjustments.
+# The trunk nets keep the guides of that stage, on Metal4 to TopMetal1, in
+# case the detailed router rips one up. Nets that keep their wires are not
+# routed again.
+set trunk_guides {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk_ndr"} continue
+    dict set trunk_guides [$net getName] [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
+    }]
+}
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.15
+global_route -congestion_iterations 100 -congestion_report_file $build/5_3_congestion.rpt
+dict for {name guides} $trunk_guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+}
+puts "guides: [dict size $trunk_guides] trunk nets keep theirs"
 
 # guides of local nets
-# The incremental route gives no guide to a new net whose pins share one
-# routing tile (two nets between adjacent repair buffers on route-s6), and
-# the router leaves such a net open. Each gets the guides that a full global
-# route writes for a local net: the tiles under its pins on Metal1 and Metal2.
+# A new net whose pins share one routing tile may come out of the global
+# route without a guide (two nets between adjacent repair buffers on
+# route-s6), and the detailed router then leaves it open. Each gets the
+# tiles under its pins on Metal1 and Metal2. A net without guides whose
+# pins span more than two tiles stops the stage, because such a box led the
+# detailed router into hundreds of shorts (release-g, before the full
+# global route).
 set grid [$block getGCellGrid]
 set tile_x [lindex [$grid getGridX] 1]
 set tile_y [lindex [$grid getGridY] 1]
@@ -309,6 +343,9 @@ foreach net [$block getNets] {
     set y0 [expr {[tcl::mathfunc::min {*}$ys] / $tile_y * $tile_y}]
     set x1 [expr {([tcl::mathfunc::max {*}$xs] / $tile_x + 1) * $tile_x}]
     set y1 [expr {([tcl::mathfunc::max {*}$ys] / $tile_y + 1) * $tile_y}]
+    if {$x1 - $x0 > 2 * $tile_x || $y1 - $y0 > 2 * $tile_y} {
+        error "[$net getName] has no guides and its pins span [expr {($x1 - $x0) / $tile_x}] by [expr {($y1 - $y0) / $tile_y}] tiles"
+    }
     set box [odb::new_Rect $x0 $y0 $x1 $y1]
     odb::dbGuide_create $net $metal1 $metal2 $box 0
     odb::dbGuide_create $net $metal2 $metal1 $box 0

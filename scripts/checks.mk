@@ -38,7 +38,7 @@ endef
 .PHONY: own-checks own-faults check-antenna-strict fault-antenna-strict wire-correlation
 .PHONY: check-clock-tree check-stage-balance check-latency check-scan-shift check-four-state check-topmetal2 check-utilization
 .PHONY: fault-clock-tree fault-stage-balance fault-latency fault-scan-shift fault-four-state fault-topmetal2 fault-utilization
-.PHONY: wire-fit fault-wire-fit
+.PHONY: wire-fit fault-wire-fit fault-metal-diff
 
 own-checks: check-utilization check-four-state check-latency check-scan-shift check-clock-tree check-stage-balance check-topmetal2 check-spares check-capture
 
@@ -152,7 +152,7 @@ wire-correlation:
 	python3 scripts/wire_correlation.py $(CORRELATION_BUILD) | tee $(CORRELATION_BUILD)/summary.txt
 
 # Capture registers of the SRAM read data, all 512 bits on the final
-# database with its extraction: a report, not one of the own checks.
+# database with its extraction.
 # check-capture fails when a capture flop lies farther than CAPTURE_LIMIT um
 # from its SRAM pin.
 CAPTURE_SPEF ?= $(if $(ROUTED_SPEF),$(ROUTED_SPEF),$(VIEWS_DIR)/tdu_slow.spef)
@@ -185,3 +185,10 @@ fault-spares:
 	@mkdir -p $(CHECKS_BUILD)/spare_report-fault
 	SPARE_DB=$(SPARE_DB) SPARE_FAULT_OUT=$(CHECKS_BUILD)/spare_report-fault $(CHECK_OPENROAD) tests/cases/own/spares_removed.tcl > $(CHECKS_BUILD)/spares_removed.log 2>&1
 	$(call expect_failure,spare_report-fault,CHECK_DB=$(CHECKS_BUILD)/spare_report-fault/no_spares.odb SPARE_OUT=$(CHECKS_BUILD)/spare_report-fault $(CHECK_OPENROAD) scripts/spare_report.tcl,no spare islands)
+
+# metal-only change: the change's DEF against its base with no net listed,
+# so that the rerouted nets must be found. It needs a metal-eco build.
+METAL_CHECK_DIR ?= build/metal/rehearsal
+METAL_CHECK_BASE ?= $(FLOW_BUILD)
+fault-metal-diff:
+	$(call expect_failure,metal_diff-fault,python3 scripts/metal_diff.py $(METAL_CHECK_BASE)/6_final.def $(METAL_CHECK_DIR)/6_final.def /dev/null,nets outside the change differ)
