@@ -49,10 +49,12 @@ VIEW_MODES = func shift
 # build is only read.
 views: $(FINISHED)
 	@mkdir -p $(VIEWS_DIR)
-	$(subst $(FLOW_BUILD)/7_views,$(VIEWS_DIR)/7_views,$(call stage,7_views,flow/views.tcl constraints/tdu_func.sdc constraints/tdu_shift.sdc $(FLOW_BUILD)/6_final.hash,\
+	$(subst $(FLOW_BUILD)/7_views,$(VIEWS_DIR)/7_views,$(call stage,7_views,flow/views.tcl scripts/spare_report.tcl constraints/tdu_func.sdc constraints/tdu_shift.sdc $(FLOW_BUILD)/6_final.hash,\
 	  cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/tdu.gds && \
 	  for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done && \
-	  for mode in $(VIEW_MODES); do VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done))
+	  for mode in $(VIEW_MODES); do VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done && \
+	  CHECK_DB=$(FLOW_BUILD)/6_final.odb SPARE_OUT=$(VIEWS_DIR)/spares $(OPENROAD) scripts/spare_report.tcl && \
+	  cp $(VIEWS_DIR)/spares/islands.csv $(VIEWS_DIR)/tdu_spares.csv))
 
 # The views read back as the SoC reads them, in a fresh session for each
 # corner and mode. It reads VIEWS_DIR as it stands, so a delivered folder
