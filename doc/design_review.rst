@@ -6,7 +6,8 @@ it, each working concrete cases through it. Every finding below was checked
 against the plan and the kit, and the plan carries the fix. A second reading
 of the plan later found cases S1 to S4, and the plan of release 1.1, which
 balances the clock tree on wire figures fitted from extraction, was read the
-same way (cases T1 to T5). The last column names the bench run or flow run
+same way (cases T1 to T5), as was the plan of release 1.2, the base for a
+metal-only change (cases U1 to U7). The last column names the bench run or flow run
 that shows the case handled.
 
 First review
@@ -250,4 +251,83 @@ Release 1.1 plan
        LEF sheet resistance.
      - runs/wire_fit.rst and ``flow/wire_rc.tcl`` from
        ``scripts/wire_fit.py``; ``make fault-wire-fit``
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - U1
+     - serious
+     - A ``dont_touch`` spare flip-flop stops the tree builder and the scan
+       stitcher, since both connect its pins and OpenROAD refuses to
+       connect a pin of a ``dont_touch`` instance (ODB-0370).
+     - Only the spare gates, diodes and ties are ``dont_touch``. The spare
+       flip-flop and its clock gate stay free, the stitcher puts the
+       flip-flop on a chain and the tree builder hangs the gate on a tap.
+       Their data inputs are tied, so no repair step sizes them, and the
+       island report checks that they keep their masters and are free of
+       ``dont_touch``.
+     - release-h: 57 spare flip-flops on the eight chains, 57 spare gates
+       on the tree (``4_cts.log``); ``make check-spares``
+   * - U2
+     - serious
+     - One tie cell for all 31 tied inputs of an island breaks the
+       Liberty's default fanout limit of 8, and repair cannot split a
+       ``dont_touch`` tie.
+     - Five ties an island, none with more than eight inputs.
+     - release-h: sign-off's electrical check; ``make check-spares``
+       counts the inputs on every tie
+   * - U3
+     - serious
+     - Incremental routing on the whole database moves neighbouring nets
+       and the clock trunks, whatever their wire type, so a bound on
+       ``nets_rerouted`` near the changed nets fails, and a trunk moved off
+       Metal4 and Metal5 still passes ``[frozen]``.
+     - The metal-only stage routes the changed nets in a scratch session
+       read from the base's DEF, with every other net held as special
+       wiring, and splices their wires back. The DEF of the change differs
+       from the base's only in those nets (``scripts/metal_diff.py``), and
+       the trunk-layer check and the open-net repair stay in the stage.
+     - metal-a on release-g; rehearsal-a on release-h
+   * - U4
+     - serious
+     - A rehearsal change that is a constant in every mode has no timed
+       path and no hold check, so it passes where a real change fails.
+     - The rehearsal drives a spare flip-flop from a register of the
+       least-slack group through spare gates of two islands about 200 um
+       apart, with the flip-flop's clock gate enabled. The path is timed
+       in func and equivalence against the unchanged RTL must pass.
+     - rehearsal-a, its own sign-off configuration with ``[frozen]``
+   * - U5
+     - serious
+     - Free-running spare flip-flops, each with a leaf of its own, cost
+       0.4 to 0.9 mW against 0.32 mW of clock-power margin.
+     - Each spare flip-flop is behind its own spare clock gate, idle in
+       func. Both enables of the gate are on ``scan_en``, because OpenSTA
+       takes the gated clock as CLK and GATE alone and would leave a gate
+       whose enable is tied low unclocked in shift mode as well.
+     - release-h: power by group against release-g, spares apart
+       (``build/power_groups.txt``)
+   * - U6
+     - minor
+     - One spare gate at the full reach of 200 um costs 0.3 to 0.4 ns at
+       the slow corner, more than the planned +0.15 ns.
+     - The +0.15 ns target stays as the base's floor, and the island
+       report gives every register group's slack, so that a change near
+       the worst paths takes nearer spares.
+     - release-h island report (``groups.csv``), runs/release-1.2.rst
+   * - U7
+     - minor
+     - With ``buf_4`` alone, a 0.1 to 0.2 ns hold miss from a change takes
+       buffers from several islands.
+     - One ``dlygate4sd3_1`` an island.
+     - rehearsal-a: hold of the changed path at the fast corner
 

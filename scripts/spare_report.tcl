@@ -14,6 +14,12 @@ if {[info exists ::env(SPARE_LIMIT)] && $::env(SPARE_LIMIT) ne ""} {
 }
 set tie_fanout_limit 8
 set expected_kinds {nand2 nor2 nand3 nor3 a21oi o21ai xor2 xnor2 mux2 inv2 buf4 delay dff icg antenna tielo tiehi}
+set kind_masters {
+    nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nand3 sg13g2_nand3_1 nor3 sg13g2_nor3_1
+    a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1
+    mux2 sg13g2_mux2_1 inv2 sg13g2_inv_2 buf4 sg13g2_buf_4 delay sg13g2_dlygate4sd3_1
+    dff sg13g2_sdfrbp_1 icg sg13g2_slgcp_1 antenna sg13g2_antennanp tielo sg13g2_tielo tiehi sg13g2_tiehi
+}
 file mkdir $out_dir
 
 set block [ord::get_db_block]
@@ -214,6 +220,12 @@ foreach island [lsort -integer [dict keys $islands]] {
             dict set kind_free $kind 0
         }
 
+        # The flop and its clock gate are free of dont_touch, so a resized one
+        # shows here.
+        if {[dict exists $kind_masters $kind] && [dict get $kind_masters $kind] ne $master} {
+            lappend wrong_touch "$name is $master, not [dict get $kind_masters $kind]"
+        }
+
         # dont_touch: the flop and its clock gate stay free for the tools,
         # every other spare is held
         set touch [$inst isDoNotTouch]
@@ -388,7 +400,7 @@ foreach group [lsort [dict keys $groups]] {
 }
 close $group_rows
 
-summary_line $summary [format "%-14s %d wrong" dont_touch [llength $wrong_touch]]
+summary_line $summary [format "%-14s %d wrong (dont_touch or master)" dont_touch [llength $wrong_touch]]
 foreach line [lrange $wrong_touch 0 9] {
     summary_line $summary "  $line"
 }
@@ -399,7 +411,7 @@ foreach line [lrange $tie_faults 0 9] {
 close $summary
 
 if {[llength $wrong_touch]} {
-    lappend problems "[llength $wrong_touch] spares with the wrong dont_touch"
+    lappend problems "[llength $wrong_touch] spares with the wrong dont_touch or master"
 }
 if {[llength $tie_faults]} {
     lappend problems "[llength $tie_faults] ties drive more than $tie_fanout_limit inputs"
