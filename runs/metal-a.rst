@@ -2,8 +2,8 @@ Metal-only change stage on release 1.1 (metal-a)
 ================================================
 
 Run metal-a is ``make metal-eco CHANGE=eco/dev_scan_swap.tcl`` on a copy
-of release-g's final build, on 4 threads, with the stage of commit d257c31
-(before its dont_touch nets were handled). Release 1.1 has no spare cells,
+of release-g's final build, on 4 threads, with the stage as first written,
+before it lifted dont_touch from the nets whose pins it moves. Release 1.1 has no spare cells,
 so the change reconnects existing pins only: ``captured[13]`` and
 ``captured[15]`` of bank 0 change places in their scan chain (three scan
 inputs, three nets). It decides that the stage can route a change without
