@@ -124,7 +124,12 @@ The SRAM's clock to output is 7.2 to 7.6 ns at the slow corner, 7.96 ns with
 the derate, which leaves about 1.0 ns for the wire from ``A_DOUT`` to the bank
 capture register and the clock skew between them. The capture register
 therefore sits in the channel next to the pins, and the SRAM clock is not
-advanced. Address and data need up to 0.97 ns of setup, which leaves about
+advanced. Each capture flip-flop is placed before global placement in one
+of the two rows next to its SRAM's halo, below its ``A_DOUT`` pin (even bits
+in the near row, odd bits in the far one, since the pins are 11.24 um apart
+and the flip-flop is 16.8 um wide), and held there while the placer runs, so
+every one lies within 30 um of its pin and the long wire to the centre
+follows the register with a whole cycle. Address and data need up to 0.97 ns of setup, which leaves about
 8 ns from the launching register. Hold on address and data is 0.85 to 1.0 ns
 at the slow corner, about 2.7 times the fast corner's, so hold is repaired at
 both corners.
@@ -509,6 +514,80 @@ Cells, with scan            617,801 um2            release-e
 SRAMs                       2,111,569 um2          release-e
 Starting utilization        51.97%                 release-e
 =========================== ====================== ===========
+
+Spare cells
+-----------
+
+Spare cells make a later functional change possible in metal alone. They sit
+in islands of one fixed mix, two rows of about 43 um, placed after global
+placement and fixed:
+
+=========================== ===== =============================================
+Cell                        Count Use
+=========================== ===== =============================================
+``sg13g2_nand2_1``          2
+``sg13g2_nor2_1``           2
+``sg13g2_nand3_1``          1
+``sg13g2_nor3_1``           1
+``sg13g2_a21oi_1``          1
+``sg13g2_o21ai_1``          1
+``sg13g2_xor2_1``           1
+``sg13g2_xnor2_1``          1
+``sg13g2_mux2_1``           1     also a register enable, with the flip-flop
+``sg13g2_inv_2``            2
+``sg13g2_buf_4``            1     repeater for a change across islands
+``sg13g2_dlygate4sd3_1``    1     hold repair
+``sg13g2_sdfrbp_1``         1     flip-flop, on a scan chain
+``sg13g2_slgcp_1``          1     the flip-flop's own clock gate
+``sg13g2_antennanp``        2     antenna repair without a new diode
+``sg13g2_tielo``            4     at most eight inputs each
+``sg13g2_tiehi``            1     the flip-flop's reset and one inverter input
+=========================== ===== =============================================
+
+Instances are named ``spare_N_KIND`` for island N. Every logic input is tied
+and every output is open. The gates, diodes and ties are ``dont_touch``, so
+no repair step sizes, buffers or removes them. The flip-flop and its clock
+gate are not, because the tree builder and the scan stitcher connect them:
+the gate's clock pin is a sink of the tree, and its enable and test enable
+are both on ``scan_en``, so the flip-flop shifts on its chain and is idle in
+func. The enable is not tied low, because OpenSTA takes the gated clock as
+the clock and the enable alone, and would then leave the flip-flop unclocked
+in shift mode as well. A change that uses the flip-flop ties the enable high
+or drives it.
+
+Islands are chosen from a 20 um grid of legal places by greedy cover until
+every register has an island centre within 140 um, which leaves 60 um of the
+200 um reach for the island's width, legalisation and clones. The flow's log
+and the island report (``make check-spares``) give the count, about 3% of the
+cell area. The report fails when a register has no free spare of some kind
+within 200 um, when a spare has the wrong ``dont_touch`` or master, or when a
+tie drives more than eight inputs, and it gives the worst setup slack of
+each register group, so that a change near the worst paths takes nearer
+spares. Spares are counted apart from the design's cells in every cell
+figure, and their power is reported as a group of its own
+(``scripts/power_groups.py``).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change reconnects pins of placed cells only: spares, their ties
+and the nets that the change cuts. Every cell keeps its master and place,
+fill included. ``make metal-eco CHANGE=eco/NAME.tcl`` reads the final
+database, applies the change and routes the changed nets in a second session
+read from the DEF, in which every other net is held as special wiring, so
+that no other wire moves, the clock trunks included. Their wires are then
+joined to the database. An antenna is repaired by a change of layer or by a
+spare diode, and timing by spare buffers and delay cells, never by a new
+cell. The stage keeps the trunk-layer check and the repair of open nets, and
+stops when a net outside the change differs from the base. Sign-off judges
+the change with its own configuration (``signoff/rehearsal.toml`` is the
+model): its ``[frozen]`` table starts from the base's final database and
+keeps ``base_layers``, ``pins``, ``outline`` and ``clock_tree``, and a goal
+bounds ``nets_rerouted`` by the nets that the change reconnects.
+
+One spare gate at the full reach of 200 um costs 0.3 to 0.4 ns at the slow
+corner, so the base keeps at least 0.15 ns of setup slack, and a change on a
+path with less slack than that takes nearer spares.
 
 Power
 -----
