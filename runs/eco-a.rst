@@ -101,8 +101,22 @@ Left open
 ---------
 
 - In both runs the trunk's centre net (``clock_centre_net12424``) came out
-  of the stage's detailed routing with a pin open, and the open-net repair
-  routed it again. It is open in no net after the route stage, so one of
-  the stage's detailed-routing calls breaks it. Which one, and why, was not
-  traced.
+  of the stage with three branch pins cut off, and the open-net repair
+  routed it again. It is whole after the route stage. A rerun of eco-a
+  that saved the database after every pass found the cause in the stage's
+  first detailed-routing call. Read in a new session, the router takes the
+  trunk's existing wires at the layer's default width of 0.20 um rather
+  than at the rule's 0.40 um, and so sees a spacing marker of the net
+  against itself at a jog on Metal5 (1547.8, 841.8). Passes 0 to 2 leave
+  nets with wires alone; pass 3 reroutes the net around the marker,
+  partly on Metal3 outside its guides, and drops the Metal4 and Metal5
+  links to ``clock_branch12424``, ``12426`` and ``12427``. The router
+  logs nothing about it, which matches release-f's three min-area shapes.
+  Destroying the four trunk nets' wires before that call, guides kept,
+  routed the centre net whole with 812 markers in the first pass (7.7 min
+  against 5.5). The whole stage was not run with that change, and every
+  later routing call reads the trunk at 0.20 um again, so the repair of
+  open nets stays as it is. Other nets beside the trunk are also checked
+  against a 0.20 um trunk in these calls; sign-off's DRC is the check on
+  them.
 - The loss figures are at the slow corner only.
