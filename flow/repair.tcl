@@ -13,6 +13,7 @@ buffer_ports -inputs -outputs
 # wire at a cost of 2 ns; repair keeps the slew of data nets under 0.75 ns.
 set_max_transition 0.75 [current_design]
 repair_design
+strengthen_repeater_chains
 source flow/ties.tcl
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp

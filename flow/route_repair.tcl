@@ -18,6 +18,7 @@ stage_summary "global route"
 # the global routes, and only the moved cells' nets are routed again. Inside
 # an incremental route, repair had not ended its first pass after 5 minutes.
 repair_design
+strengthen_repeater_chains
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
@@ -47,6 +48,7 @@ foreach round {1 2} {
 # to 360 um away, so a second pass mends their nets.
 foreach pass {1 2} {
     repair_design -slew_margin 20 -cap_margin 20
+    strengthen_repeater_chains
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/5_2_congestion.rpt

@@ -112,3 +112,34 @@ proc check_macros {} {
         error "illegal macros: [join $faults {; }]"
     }
 }
+
+# long-wire repeaters
+# repair_design strings buf_2 repeaters along long wires. On the crowded
+# nets between the channels and the centre the routed capacitance is up to
+# 40% over the estimate, and a weak repeater turns that into delay at every
+# stage: in release-h the read word of bank 3 ran to lane 1 through 28 of
+# them and lost 0.52 ns between the global routes and extraction, while
+# with buf_4 in their place the same routed wires met timing. Every
+# repeater that drives or follows another is therefore a buf_4.
+proc strengthen_repeater_chains {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match wire* [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+        set chained 0
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal] && [string match wire* [[$load getInst] getName]]} {
+                set chained 1
+            }
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match wire* [[$driver getInst] getName]]} {
+            set chained 1
+        }
+        if {$chained} {
+            replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+            incr count
+        }
+    }
+    puts "repeaters: $count in chains made buf_4"
+}
+
