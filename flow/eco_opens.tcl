@@ -11,6 +11,7 @@ proc partial_nets {} {
         error "no parasitic annotation counts in the report"
     }
     set names {}
+    set unconnected 0
     set section ""
     foreach line [split $report \n] {
         if {[string match "Found*" $line]} {
@@ -19,10 +20,16 @@ proc partial_nets {} {
         }
         if {![regexp {^ (\S+)$} $line -> driver]} continue
         set pin [get_pins -quiet $driver]
+
+        # the open outputs of the spare cells drive no net
+        if {[llength $pin] && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+            incr unconnected
+            continue
+        }
         set net [expr {[llength $pin] ? [get_nets -of_objects $pin] : [get_nets -of_objects [get_ports $driver]]}]
         lappend names [get_full_name $net]
     }
-    if {[llength $names] != $whole + $partial} {
+    if {[llength $names] + $unconnected != $whole + $partial} {
         error "[expr {$whole + $partial}] drivers unannotated, [llength $names] read from the report"
     }
     return [lsort -unique $names]

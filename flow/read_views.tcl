@@ -90,15 +90,12 @@ rename ::sta::sta_warn {}
 rename ::sta::sta_warn_plain ::sta::sta_warn
 
 # parasitics
+# The open outputs of the spare cells drive no net and are left out.
 read_spef $views/tdu_$corner.spef
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> whole]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
-    || $whole + $partial > 0} {
-    puts $annotation
-    error "tdu_$corner.spef leaves drivers unannotated"
+source flow/eco_opens.tcl
+set unannotated [partial_nets]
+if {[llength $unannotated]} {
+    error "tdu_$corner.spef leaves [llength $unannotated] nets unannotated: [lrange $unannotated 0 9]"
 }
 
 # slack
