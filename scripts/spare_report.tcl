@@ -87,6 +87,24 @@ proc driver_master {iterm} {
     [$inst getMaster] getName
 }
 
+# Repair puts buffers and delay cells on the scan enable, and the tree's
+# balancing chains may sit between a clock gate and its flip-flop.
+proc buffer_master {master} {
+    expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
+}
+
+# the first driver ahead of a pin that is not a buffer
+proc driver_through_buffers {iterm} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set driver [driver_inst $iterm]
+        if {$driver eq "NULL" || ![buffer_master [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set iterm [$driver findITerm A]
+    }
+    return NULL
+}
+
 # An enable is idle in func when it is tied low, or when it comes from the
 # scan_en port, through buffers only.
 proc idle_enable {iterm} {
@@ -108,7 +126,7 @@ proc idle_enable {iterm} {
         if {$master eq "sg13g2_tielo"} {
             return 1
         }
-        if {![string match sg13g2_buf_* $master]} {
+        if {![buffer_master $master]} {
             return 0
         }
         set iterm [$driver findITerm A]
@@ -132,7 +150,7 @@ proc is_free {inst class} {
             return 1
         }
         flop {
-            set gate [driver_inst [$inst findITerm CLK]]
+            set gate [driver_through_buffers [$inst findITerm CLK]]
             if {$gate eq "NULL" || ![string match sg13g2_*gcp* [[$gate getMaster] getName]]} {
                 return 0
             }
