@@ -74,6 +74,6 @@ reconnect spare_${near}_inv2_0 Y rehearsal_inverted
 reconnect spare_${far}_xor2 A rehearsal_inverted
 reconnect spare_${far}_xor2 B [$flop_net getName]
 new_net rehearsal_next
-reconnect spare_${far}_xor2 Y rehearsal_next
+reconnect spare_${far}_xor2 X rehearsal_next
 reconnect spare_${far}_dff D rehearsal_next
 reconnect spare_${far}_icg GATE spare_${far}_tiehi_0_net
