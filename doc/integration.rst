@@ -191,6 +191,35 @@ The lengths are those of release-g, 5,279 flip-flops in all with the
 register clones. Every chain shifts through exactly its length with
 ``rst_n`` low and high (release-g, ``make check-scan-shift``).
 
+Spare cells
+-----------
+
+The block carries islands of spare cells for a later change in metal alone
+(Cannonball-TDU specification, spare cells). ``tdu_spares.csv`` among the
+hand-off files lists every spare with its island, master, place and whether
+it is still free:
+
+================= ==========================================================
+Column            Contents
+================= ==========================================================
+``island``        island number N of the instance name ``spare_N_KIND``
+``centre_x_um``,  centre of the island's two rows, from the die's lower left
+``centre_y_um``   corner
+``instance``      instance name
+``kind``          ``nand2``, ``nor2``, ``nand3``, ``nor3``, ``a21oi``,
+                  ``o21ai``, ``xor2``, ``xnor2``, ``mux2``, ``inv2``,
+                  ``buf4``, ``delay``, ``dff``, ``icg``, ``antenna``,
+                  ``tielo``, ``tiehi``
+``master``        the kit's cell
+``x_um``, ``y_um`` centre of the cell
+``free``          1 while no input of the design sees the cell's output
+``dont_touch``    1 for gates, diodes and ties, 0 for the flip-flop and its
+                  clock gate
+================= ==========================================================
+
+The spare flip-flops are on the scan chains and shift with them, and their
+clock gates are enabled by ``scan_en`` alone, so they hold still in func.
+
 Left to the chip
 ----------------
 
@@ -224,6 +253,7 @@ File                       Contents
 ``tdu_fast.spef``          parasitics, capacitance at 88% of the extraction
 ``tdu_func.sdc``           constraints of the functional mode
 ``tdu_shift.sdc``          constraints of the shift mode
+``tdu_spares.csv``         spare cells with their places
 ========================== =============================================================
 
 The capacitance scale of each SPEF is carried in its ``*C_UNIT`` header
