@@ -211,7 +211,8 @@ Column            Contents
                   ``buf4``, ``delay``, ``dff``, ``icg``, ``antenna``,
                   ``tielo``, ``tiehi``
 ``master``        the kit's cell
-``x_um``, ``y_um`` centre of the cell
+``x_um``,         centre of the cell
+``y_um``
 ``free``          1 while no input of the design sees the cell's output
 ``dont_touch``    1 for gates, diodes and ties, 0 for the flip-flop and its
                   clock gate
