@@ -1,0 +1,57 @@
+Release 1.2
+===========
+
+Release 1.2 keeps the RTL, the outline, the pins and the SRAM places of
+release 1.1 and changes the flow and the placement, so that a later
+functional change can be made in metal alone. It adds 57 islands of spare
+cells, places the 512 bank capture flip-flops beside their ``A_DOUT`` pins,
+routes the ECO stage's changed nets on a full global route (eco-a), and
+adds a metal-only change stage with its own sign-off configuration
+(metal-a, rehearsal-a). Its first clean run, release-h, failed sign-off on
+setup, and release-i adds stronger repeaters on long wires.
+
+Release run, release-h
+----------------------
+
+Commit f97245a, started at 01:38 from a clean clone of main with build/ a
+link to a new, empty folder under /var/cache, on 8 threads. The ECO stage
+stopped at its end: the search for open nets read the spare cells' open
+outputs, which drive no net, and failed on them. With that search and the
+view read-back mended (commit 06b9b3f) and the island report's reading of
+buffered enables mended (e6a2d44), the ECO stage and the stages after it
+were run again in the same build on 6 threads, so the run below is not a
+clean release.
+
+================================== ==================================== =========
+Stage                              Result                               Threads
+================================== ==================================== =========
+global placement, capture, spares  512 capture flip-flops at their      8
+                                   pins; 57 islands, 17,375 um2, 2.81%
+                                   of the cells
+placement repair                   -0.062 ns, TNS -0.337 ns             8
+clock tree                         +0.025 ns, hold +0.097 ns fast       8
+repair on the global routes        -0.007 ns, hold +0.100 ns fast       8
+detailed route                     0 violations                         8
+ECO on extracted wires             -0.521 ns extracted before repair,   6
+                                   +0.067 ns repaired (margin 0.3 ns
+                                   not reached), -0.023 ns extracted
+sign-off                           slack failed, the rest below         6
+================================== ==================================== =========
+
+Sign-off failed on one endpoint::
+
+    FAIL  slack        35 of 36 items passed, 237 s
+            fail setup/func/slow_1p08V_125C: -0.022704 ns (at least 0), background.banks[0].memory.selected$_DFF_PN0__clone1/Q to background.lanes[1].s4_deviation[4]$_DFF_P_/D; 1 of 11261 endpoints miss, by 0.0227 ns in all
+
+With the capture flip-flops at the pins, the long wire from a channel to
+the centre moved from the SRAM read into the next stage, the bank-selected
+word into stage 4 of the background unit. The placement repair strings
+``buf_2`` repeaters along such wires. The worst of them, from bank 3's
+channel to lane 1, ran through 28 ``buf_2`` in series and was -0.52 ns once
+extracted against -0.007 ns on the global routes, because the crowded
+channel nets carry up to 40% more capacitance than their estimate and a
+weak repeater turns that into delay at every stage. With every repeater
+that drives or follows another made a ``buf_4`` on the same routed wires
+(1,367 cells), that path gained more than 0.8 ns and the block's worst path
+before the ECO stage became +0.09 ns, on ``s5_deviation[15]`` of lane 1.
+Release-i makes that change in the flow (commit 05863f9).
