@@ -46,7 +46,8 @@ SRAM places are release 1.0's:
 - Repair on the global routes ends at -0.024 ns, within its margin of
   0.05 ns, against -0.453 ns behind rebuffer chains in release 1.0.
 - SRAM input pins of nets that reach Metal5 get a diode beside the pin
-  (417); the strict antenna probe found no gate over 200 on its GDS (release 1.0: three SRAM data-pin gates at 200.8 to 206.8).
+  (417); the strict antenna probe found no gate over 200 on its GDS
+  (release 1.0: three SRAM data-pin gates at 200.8 to 206.8).
 - Power 20.00 mW against 20.66 mW (clock network 5.94 against
   6.26 mW), cell area 711,515 um2 against 736,750.
 - The first clean run, release-f at commit 7c03a35, failed sign-off on
@@ -55,7 +56,52 @@ SRAM places are release 1.0's:
 
 Release 1.0 is run release-e at commit 335463b (runs/release-1.0.rst);
 DEVELOPERS.md says how to rebuild it, and nothing since changes what that
-commit builds.
+commit builds. Release 1.1 rebuilds from commit f1b8227 in the same way.
+
+### Release 1.2, a base for a metal-only change
+
+Release 1.2 changes the flow and the placement; the RTL, the outline, the
+pins, the SRAM places and the locked testbench and vectors stay. What has
+landed for it:
+
+- Spare cells: 57 islands of a fixed mix (two rows of 43 um with nand2,
+  nor2, nand3, nor3, a21oi, o21ai, xor2, xnor2, mux2, inv_2, buf_4, a delay
+  cell, a scan flip-flop behind its own clock gate, two diodes and five
+  ties), chosen after global placement so that every register has an
+  island within 140 um, 2.8% of the cell area at placement. The island
+  report (`make check-spares`) fails above 200 um to the nearest free spare
+  of any kind, on a spare with the wrong `dont_touch` or master, and on a
+  tie with more than eight inputs; it runs in CI at global placement and
+  fails on a layout without spares. The spare flip-flops are on the chains,
+  and their clock gates' enables are on `scan_en` (OpenSTA ignores the test
+  enable, so a tied-low enable would leave them untimed in shift mode).
+- The 512 bank capture flip-flops are held beside their `A_DOUT` pins
+  through global placement (`make check-capture`, 30 um; release-g had 204
+  of them farther than 30 um and up to 1,801 um away).
+- The ECO stage routes its changed nets on a full global route: the
+  incremental window of a fresh session updated nothing, left 36 of 85 nets
+  with stale or box guides and started detailed routing from 1,074
+  violations. On release-g's routed database the first pass now starts
+  from 810 and the stage ends at +0.081 ns instead of -0.023 ns, a loss of
+  0.125 ns from its repair estimate instead of 0.229 ns; the ECO margin is
+  0.3 ns, 0.15 ns kept for a change plus that loss (runs/eco-a.rst). The
+  trunk centre net's open after the ECO stage is traced to the router
+  reading the double-width trunk wires at default width in a new session;
+  the repair of open nets stays.
+- A metal-only change stage, `make metal-eco CHANGE=eco/NAME.tcl`, that
+  reconnects pins only, routes the changed nets in a scratch session with
+  every other net held as special wiring and splices them back
+  (DEVELOPERS.md, runs/metal-a.rst). Its sign-off configuration keeps
+  `base_layers`, `pins`, `outline` and `clock_tree` under `[frozen]`.
+- Chained long-wire repeaters are `buf_4`: release-h, the first clean run
+  with spares and capture placement, failed sign-off at -0.023 ns on the
+  bank-selected word of stage 4, whose wire now follows the capture
+  register through up to 28 `buf_2` repeaters (runs/release-1.2.rst).
+- The tree stage's estimate check reads resistance as well as capacitance
+  and fails on the platform's clock resistance alone (+209%).
+- Power by group with the spares apart (`scripts/power_groups.py`), the
+  spare list among the hand-off views (`tdu_spares.csv`), design review
+  rows U1 to U7.
 
 Known weaknesses, as they stand:
 
@@ -117,9 +163,9 @@ release, and figures that moved from release 1.0 give its value beside.
 | Scan chains | 8 chains of at most 800 | 8 chains, shift passes on the final database | release-g, `make check-scan-shift` | f1b8227 |
 | TopMetal2 | nothing drawn | no shape in the GDS | release-g | f1b8227 |
 | Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 67 ps at the typical corner (release 1.0: 60 ps) | release-g | f1b8227 |
-| Antenna, diodes credited only below the layer checked | ratio 200 | on its GDS (release 1.0: three SRAM data-pin gates at 200.8 to 206.8)R | release-g, `make check-antenna-strict` | f1b8227 |
+| Antenna, diodes credited only below the layer checked | ratio 200 | no gate over 200 (the deck reports only gates over the ratio; release 1.0: three SRAM data-pin gates at 200.8 to 206.8) | release-g, `make check-antenna-strict` | f1b8227 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30, record 17 of 17 | release-g | f1b8227 |
-| CI (`.ci/run`) in a fresh clone | about 20 minutes | 4 min 35 s, test and flow side by side | CI of 3695d73 | 3695d73 |
+| CI (`.ci/run`) in a fresh clone | about 20 minutes | 5 min 51 s, test and flow side by side, with two flow runs beside it | CI of 5717966 | 5717966 |
 
 The cell counts in the table are sign-off's, on the synthesized netlist:
 the SRAMs are left out, and the one delay cell counts as a buffer.
