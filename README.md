@@ -203,7 +203,8 @@ mutants left by a seeded draw change no output, and the sign-off command's
 lock, design, bench, coverage and mutants checks on the RTL. `make ci-flow`
 synthesizes the design and takes it through global placement, register
 cloning and scan stitching, then runs the placed-design check, its fault
-case and the early sign-off run. CI runs both side by side. `make signoff`
+case, the early sign-off run and the island report with its fault case.
+CI runs both side by side. `make signoff`
 builds every stage from the sources (synthesis, floorplan, scan, power grid,
 global placement with the register clones, placement repair, clock tree,
 global route and repair, detailed route, ECO, fill and GDS), writes the
@@ -215,8 +216,10 @@ final netlist and the slow corner's SPEF. It took 2 h 22 min on 8 threads in
 release-g. `make own-checks` and `make own-faults` run the project's own
 checks and show each one failing on its bad input; `make
 check-antenna-strict` is a probe of the final GDS beside them
-(scripts/README.rst). `make cases` regenerates the bench vectors from the
-model.
+(scripts/README.rst). `make metal-eco CHANGE=eco/NAME.tcl` makes a
+metal-only change on the final database in build/metal/NAME, and
+`signoff run signoff/NAME.toml` signs it off (DEVELOPERS.md). `make cases`
+regenerates the bench vectors from the model.
 
 ## Layout of the repository
 
