@@ -48,10 +48,19 @@ if {$buffers == 0 || $widest > 64} {
 }
 
 # sinks
+# The spare flip-flops' clock gates are enabled by scan_en alone, which is
+# held at 0 in func, so they have no clock here and are left out; sign-off
+# times them in the shift mode.
 set sinks {}
+set spares 0
 foreach pin [sta::all_registers -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
     if {[string match *gcp* $master] || $master eq $sram} continue
+    if {[regexp {^spare_[0-9]+_dff$} [get_full_name $cell]]} {
+        incr spares
+        continue
+    }
     lappend sinks $pin
 }
 set registers [llength $sinks]
@@ -79,8 +88,8 @@ foreach pin $sinks {
         set earliest_pin [get_full_name $pin]
     }
 }
-puts [format "%-12s %d register clock pins, %d SRAM A_CLK pins, %d without a clock arrival" \
-    sinks $registers $memories $unclocked]
+puts [format "%-12s %d register clock pins, %d SRAM A_CLK pins, %d without a clock arrival, %d spare flip-flops left out" \
+    sinks $registers $memories $unclocked $spares]
 if {$unclocked > 0 || $registers == 0 || $memories == 0} {
     check_failed $check_name "$unclocked sinks have no clock arrival, $registers registers, $memories SRAMs"
 }
