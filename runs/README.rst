@@ -391,6 +391,36 @@ figure.
      - 0
      - 711,515
      - release-1.1.rst
+   * - eco-a
+     - d257c31, margin 0.2 ns
+     - ECO stage on release-g's routed database with every net globally routed again: first routing pass 810 markers against 1,074, stage's extraction +0.081 against -0.023 ns
+     - 0.081
+     - 0.000
+     - 0.050
+     - 0
+     - 0
+     - -
+     - eco-a.rst
+   * - metal-a
+     - d257c31
+     - metal-only stage on release-g, two scan flip-flops swapped: 3 nets rerouted, no cell moved, other nets byte-identical; its sign-off 30 checks pass, record not written
+     - 0.018
+     - 0.000
+     - 0.044
+     - 0
+     - 0
+     - 711,515
+     - metal-a.rst
+   * - release-h
+     - f97245a, then 06b9b3f and e6a2d44 from the ECO stage on
+     - release 1.2 candidate with spares and capture placement: ECO stage stopped on the spares' open outputs; rerun from the ECO stage on 6 threads: SIGNOFF FAIL, 28 pass, slack failed on the bank-selected word through 28 buf_2 repeaters
+     - -0.023
+     - -0.023
+     - 0.068
+     - 0
+     - 0
+     - 729,534
+     - release-1.2.rst
 
 Probes beside the runs
 ----------------------
