@@ -52,6 +52,45 @@ extracted against -0.007 ns on the global routes, because the crowded
 channel nets carry up to 40% more capacitance than their estimate and a
 weak repeater turns that into delay at every stage. With every repeater
 that drives or follows another made a ``buf_4`` on the same routed wires
-(1,367 cells), that path gained more than 0.8 ns and the block's worst path
-before the ECO stage became +0.09 ns, on ``s5_deviation[15]`` of lane 1.
-Release-i makes that change in the flow (commit 05863f9).
+(1,367 cells), that path went from -0.52 ns to better than +0.27 ns and the block's worst
+path before the ECO stage became +0.09 ns, on ``s5_deviation[15]`` of lane
+1. Release-i makes that change in the flow (commit 05863f9).
+
+Every other check of release-h's sign-off passed, DRC (46 min) and LVS
+with the spares included. Its other figures, for comparison with release-i:
+
+===================================== ================= =================
+Figure                                release-h         release-g (1.1)
+===================================== ================= =================
+Setup, func, slow corner (sign-off)   -0.023 ns         +0.018 ns
+Hold, fast corner (sign-off)          +0.068 ns         +0.044 ns
+Skew and insertion before the ECO     0.481, 1.986 ns   0.402, 1.995 ns
+stage (own check, extracted)
+Skew and insertion after it           0.479, 1.986 ns   0.392, 1.987 ns
+Total power                           20.53 mW          20.00 mW
+Clock network power                   6.26 mW           5.94 mW
+Spare flip-flops and clock gates      0.071 mW          -
+Other spares                          0.0005 mW         -
+Cell area (sign-off)                  729,534 um2       711,515 um2
+Stage balance                         0.775 ns          0.709 ns
+Capture flip-flops over 30 um         20 of 512, at     204 of 512, at
+from their pin                        most 49.8 um      most 1,801 um
+===================================== ================= =================
+
+The 20 capture flip-flops over 30 um are the outermost bits of their SRAMs
+(bits 0 and 1 of the east banks, 62 and 63 of the west), at the mouths of
+the channels. They were placed within 30 um, and the placement stage's
+detailed placement moved them 36 to 54 um along the row, out of the mouth
+blockages that allow half density. The SRAM clock pins of banks 4 and 5
+arrived 0.456 ns ahead of the latest register, so the ECO stage gave them a
+buffer each, and the skew before it was 0.481 ns against the 0.45 ns
+target. The own clock-tree check failed on the 57 spare flip-flops, which
+have no clock in func, and now leaves them out.
+
+The metal-only stage ran the rehearsal change (``eco/rehearsal.tcl``) on
+release-h's final database as a trial: it picked ``s4_mean[13]`` of lane 1
+(group ``background.lanes[1]``, the least slack) with islands 15 and 44,
+201 um apart, changed 9 nets and reconnected 4 instances, routed them in
+the scratch session with the other 42,794 nets held, and ended with
++7.72 ns of setup and +0.224 ns of hold on the new path. Sign-off's
+``frozen``, ``routing``, ``equiv`` and ``structure`` checks passed on it.
