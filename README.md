@@ -61,8 +61,14 @@ commit builds. Release 1.1 rebuilds from commit f1b8227 in the same way.
 ### Release 1.2, a base for a metal-only change
 
 Release 1.2 changes the flow and the placement; the RTL, the outline, the
-pins, the SRAM places and the locked testbench and vectors stay. What has
-landed for it:
+pins, the SRAM places and the locked testbench and vectors stay. It is not
+yet signed off. Its first clean run, release-h (commit f97245a), failed
+sign-off on setup at -0.023 ns, and missed the skew target before the ECO
+stage (0.481 ns against 0.45) and the 30 um capture placement on 20 of 512
+bits (runs/release-1.2.rst). The second, release-i, from a clean clone of
+commit 05863f9 brought forward to 2dc6b24 during its routing (the commits
+between change only the own checks and the documents), had not finished
+when this was written. What has landed for it:
 
 - Spare cells: 57 islands of a fixed mix (two rows of 43 um with nand2,
   nor2, nand3, nor3, a21oi, o21ai, xor2, xnor2, mux2, inv_2, buf_4, a delay
