@@ -66,7 +66,7 @@ yet signed off. Its first clean run, release-h (commit f97245a), failed
 sign-off on setup at -0.023 ns, and missed the skew target before the ECO
 stage (0.481 ns against 0.45) and the 30 um capture placement on 20 of 512
 bits (runs/release-1.2.rst). The second, release-i, from a clean clone of
-commit 05863f9 brought forward to 2dc6b24 during its routing (the commits
+commit 06b9b3f, brought forward to 2dc6b24 during its routing (the commits
 between change only the own checks and the documents), had not finished
 when this was written. What has landed for it:
 
