@@ -67,8 +67,9 @@ sign-off on setup at -0.023 ns, and missed the skew target before the ECO
 stage (0.481 ns against 0.45) and the 30 um capture placement on 20 of 512
 bits (runs/release-1.2.rst). The second, release-i, from a clean clone of
 commit 06b9b3f, brought forward to 2dc6b24 during its routing (the commits
-between change only the own checks and the documents), had not finished
-when this was written. What has landed for it:
+between change only the own checks, the island report that the views stage
+runs, the rehearsal change and the documents, and no stage had yet read
+them), had not finished when this was written. What has landed for it:
 
 - Spare cells: 57 islands of a fixed mix (two rows of 43 um with nand2,
   nor2, nand3, nor3, a21oi, o21ai, xor2, xnor2, mux2, inv_2, buf_4, a delay
