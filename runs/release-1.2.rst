@@ -94,3 +94,44 @@ release-h's final database as a trial: it picked ``s4_mean[13]`` of lane 1
 the scratch session with the other 42,794 nets held, and ended with
 +7.72 ns of setup and +0.224 ns of hold on the new path. Sign-off's
 ``frozen``, ``routing``, ``equiv`` and ``structure`` checks passed on it.
+
+Release run, release-i
+----------------------
+
+Commit 06b9b3f, started at 03:41 from a clean clone of main with build/ a
+link to a new, empty folder under /var/cache, on 8 threads. During its
+detailed routing the clone was brought forward to e6a2d44 and 2dc6b24:
+those commits change the island report, which the views stage runs, the
+own clock-tree check, the rehearsal change and the documents, and no stage
+had read them yet. Other runs shared the machine while it routed, so its
+routing time is not comparable with release-g's.
+
+================================== ==================================== ==========
+Stage                              Result                               Wall time
+================================== ==================================== ==========
+synthesis to power grid            as release-h                         1 min
+global placement, capture, spares  512 capture flip-flops at their      3 min
+                                   pins; 57 islands, 17,375 um2, 2.81%
+                                   of the cells
+placement repair                   1,381 chained repeaters made buf_4   8 min
+clock tree                         +0.028 ns, hold +0.092 ns fast,      2 min
+                                   272 chain buffers
+global route                       no overflow, -0.923 ns before        4 min
+                                   repair
+repair on the global routes        +0.018 ns, hold +0.100 ns fast       3 min
+detailed route                     0 violations, trunk 98.9 to 99.8%    2 h 14 min
+                                   on Metal4 to TopMetal1
+ECO on extracted wires             -0.130 ns extracted before repair,   18 min
+                                   +0.309 ns repaired, 31 cells, 68
+                                   nets routed again (first pass 510
+                                   markers), +0.190 ns extracted; no
+                                   leaf delayed, no SRAM clock buffer
+================================== ==================================== ==========
+
+Before the ECO stage the routed tree, extracted, has 0.429 ns of skew and
+1.925 ns of insertion delay (own clock-tree check on ``5_route.odb`` and its
+slow SPEF), within the 0.45 and 2.5 ns targets. The ECO stage's repair
+estimate and its extraction differ by 0.119 ns on the worst path, within
+the 0.125 ns that set its margin. The trunk's centre net again came out of
+the stage's routing open and was routed again (runs/eco-a.rst).
+
