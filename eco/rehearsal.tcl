@@ -52,9 +52,13 @@ foreach {number place} $islands {
     }
 }
 lassign [dict get $islands $near] near_x near_y
+# islands whose spares a change before this one could not reach
+if {![info exists skipped_islands]} {
+    set skipped_islands {}
+}
 set far ""
 foreach {number place} $islands {
-    if {$number == $near} continue
+    if {$number == $near || $number in $skipped_islands} continue
     set distance [expr {abs(hypot([lindex $place 0] - $near_x, [lindex $place 1] - $near_y) - 200)}]
     if {$far eq "" || $distance < $far_error} {
         set far $number
