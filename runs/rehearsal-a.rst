@@ -1,0 +1,38 @@
+Rehearsal of a metal-only change (rehearsal-a)
+==============================================
+
+Run rehearsal-a is the metal-only change stage on release-i's final
+database, the base of release 1.2, with a change timed in func
+(``eco/rehearsal.tcl``). It is recorded and not released. The change picks
+the register group with the least setup slack at the base,
+``background.lanes[0]`` (+0.190 ns at ``s4_deviation[12]`` on the flow's
+extraction), and in it the register whose output has the most slack,
+``s5_mean[1]`` (+6.900 ns). That register drives the spare inverter of the
+nearest island, 90 um away, and through it the spare xor of an island about
+200 um further, which takes its own island's spare flip-flop's output as
+the other input and drives the flip-flop's data input. The flip-flop's
+clock gate is enabled from the island's tie. The flip-flop reaches only the
+xor and its scan chain, so the block's function at its ports is unchanged.
+
+First pair, islands 15 and 44
+-----------------------------
+
+The stage stopped in its scratch route. With every other net held, one
+Metal2 spacing marker between the new net ``rehearsal_next`` and the held
+wire of ``background.lanes[0].s4_margin[6]`` stayed for 40 passes, at
+(1350.3, 674.8) um, beside the data pin of ``spare_44_dff``::
+
+    violation type: Metal Spacing
+        srcs: net:background.lanes\[0\].s4_margin\[6\] net:rehearsal_next
+        bbox = (1350.3400, 674.8400) - (1350.5200, 674.8750) on Layer Metal2
+
+That is a weakness of the base: the design's routing may run over a spare's
+pins, and a metal-only change can then reach the spare only by moving that
+wire, which the stage does not allow. The islands are not kept clear of
+other nets' wiring, and no base was built that keeps them clear.
+
+Second pair, islands 15 and 5
+-----------------------------
+
+``eco/rehearsal_b.tcl`` runs the same change with island 44 left out, which
+takes island 5, 229 um from island 15.
