@@ -129,7 +129,13 @@ of the two rows next to its SRAM's halo, below its ``A_DOUT`` pin (even bits
 in the near row, odd bits in the far one, since the pins are 11.24 um apart
 and the flip-flop is 16.8 um wide), and held there while the placer runs, so
 every one lies within 30 um of its pin and the long wire to the centre
-follows the register with a whole cycle. Address and data need up to 0.97 ns of setup, which leaves about
+follows the register with a whole cycle. That wire then belongs to the
+bank-selected word of stage 4 of the background unit, up to 28 repeaters
+from a west channel to the east lane. Every repeater that drives or follows
+another is a ``buf_4``: the crowded nets out of the channels carry up to
+40% more capacitance once routed than their estimate, and with ``buf_2``
+repeaters that path lost 0.52 ns between the global routes and extraction
+(release-h). Address and data need up to 0.97 ns of setup, which leaves about
 8 ns from the launching register. Hold on address and data is 0.85 to 1.0 ns
 at the slow corner, about 2.7 times the fast corner's, so hold is repaired at
 both corners.
