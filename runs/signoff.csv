@@ -1,16 +1,16 @@
 name,figure,value
 tdu,bench_latency_cycles,10
 tdu,bench_slice_pair_cycles,8196
-tdu,cell_area_um2,711515
+tdu,cell_area_um2,737991
 tdu,core_area_um2,5.25135e+06
 tdu,die_area_um2,5.49777e+06
 tdu,excepted_endpoints,6
 tdu,exceptions,6
-tdu,hold_slack_ns,0.044176
+tdu,hold_slack_ns,0.029254
 tdu,max_delays_ns,9.708
 tdu,period_ns,9.708
-tdu,power_mw,19.9982
-tdu,setup_slack_ns,0.018045
+tdu,power_mw,20.7253
+tdu,setup_slack_ns,0.190454
 tdu,synth_cells,38665
-tdu,timed_endpoints,23455
-tdu,wire_length_um,3.11928e+06
+tdu,timed_endpoints,23464
+tdu,wire_length_um,3.17839e+06

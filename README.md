@@ -10,26 +10,45 @@ eight 1024x64 SRAMs.
 
 ![routed tdu](runs/route.png)
 
-The picture is release 1.1, the routed design of run release-g
+The picture is release 1.2, the routed design of run release-i
 (`make route-image`): the two SRAM strips at the west and east edges with
 their channels, the logic between them and the wires that cross from the
-channels to the centre.
+channels to the centre, with the 57 spare islands highlighted in magenta.
 
 ## Status
 
-Release 1.1 is run release-g at commit f1b8227. One `make signoff` from a
-clean clone, with build/ a link to a new, empty folder, built every stage
-from synthesis to the GDS and the hand-off views on 8 threads in 2 h 22 min,
-and its whole sign-off run ended in SIGNOFF PASS at `tdu` with 29
-checks passed, writing runs/signoff.csv with `--record`. Every project
-check passes on the same layout and fails on its bad input. `signoff run
-signoff/tdu.toml --release` then passed on the same build with 30 checks
-in 15 min, the record within 2% (runs/release-1.1.rst). The pending list
-is empty. Every target of release 1.1 is met; what sign-off and the
-project's checks leave unchecked is listed below the table.
+Release 1.2 is run release-i: one `make signoff` from a clean clone of
+commit 06b9b3f, brought forward to 2dc6b24 during its detailed routing (the
+commits between change the own checks, the island report that the views
+stage runs, the rehearsal change and the documents, and no stage had read
+them yet), with build/ a link to a new, empty folder, on 8 threads. Its
+whole sign-off run ended in SIGNOFF PASS at `tdu` with 29 checks passed,
+writing runs/signoff.csv with `--record` (runs/release-1.2.rst). Every
+project check passes on the same layout and fails on its bad input, except
+the capture check, which fails on 20 of the 512 capture flip-flops. What
+release 1.2 misses, with its best figure and what limits it:
 
-Release 1.1 changed the flow only; the RTL, the outline, the pins and the
-SRAM places are release 1.0's:
+- Hold at the fast corner is +0.029 ns against the +0.04 ns target (release
+  1.1: +0.044 ns), on `scan_in[5]` into the first flip-flop of its chain in
+  func; the ECO stage repairs hold to +0.04 ns on its estimates, and 11 ps
+  were lost to extraction. One attempt.
+- Power is 20.73 mW against the target of staying below release 1.0's
+  20.66 mW (release 1.1: 20.00 mW); the clock network takes 6.34 mW
+  against 5.94, the spares 0.071 mW (0.34%), and the 1,381 repeaters made
+  `buf_4` the rest. One attempt.
+- 20 of the 512 capture flip-flops lie 30 to 49.8 um from their pin, the
+  outermost bits at the channel mouths, which the placement stage's
+  detailed placement moved out of the mouths' half-density blockages
+  (release 1.1: 204 over 30 um, up to 1,801 um). One attempt.
+
+Release-h, the first clean run of release 1.2 (commit f97245a), failed
+sign-off on setup at -0.023 ns before the repeater change. The metal-only
+rehearsal on release-i's base is in runs/rehearsal-a.rst.
+
+Release 1.1 is run release-g at commit f1b8227 (SIGNOFF PASS with 29
+checks, `--release` with 30; runs/release-1.1.rst). It changed the flow
+only; the RTL, the outline, the pins and the SRAM places are release
+1.0's:
 
 - Every stage that estimates wires reads figures fitted from release-e's
   extraction (runs/wire_fit.rst); estimates and extraction are compared in
@@ -61,15 +80,7 @@ commit builds. Release 1.1 rebuilds from commit f1b8227 in the same way.
 ### Release 1.2, a base for a metal-only change
 
 Release 1.2 changes the flow and the placement; the RTL, the outline, the
-pins, the SRAM places and the locked testbench and vectors stay. It is not
-yet signed off. Its first clean run, release-h (commit f97245a), failed
-sign-off on setup at -0.023 ns, and missed the skew target before the ECO
-stage (0.481 ns against 0.45) and the 30 um capture placement on 20 of 512
-bits (runs/release-1.2.rst). The second, release-i, from a clean clone of
-commit 06b9b3f, brought forward to 2dc6b24 during its routing (the commits
-between change only the own checks, the island report that the views stage
-runs, the rehearsal change and the documents, and no stage had yet read
-them), had not finished when this was written. What has landed for it:
+pins, the SRAM places and the locked testbench and vectors stay. What changed:
 
 - Spare cells: 57 islands of a fixed mix (two rows of 43 um with nand2,
   nor2, nand3, nor3, a21oi, o21ai, xor2, xnor2, mux2, inv_2, buf_4, a delay
@@ -144,34 +155,38 @@ Known weaknesses, as they stand:
   (release-f); the stage's repair of open nets routes it again (release-g),
   but why the router does so is not known.
 
-The figures below are from the runs named in each row; release-g is the
-release, and figures that moved from release 1.0 give its value beside.
+The figures below are from the runs named in each row; release-i is
+release 1.2, and rows measured on it give release 1.1's value (release-g)
+beside.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice-pair cycles (bench workload) | at most 8,200 | 8,196 | bench `test=workload` | 1b11c0f |
-| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-g, `make check-latency` | f1b8227 |
+| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-i, `make check-latency` | 2dc6b24 |
 | Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,586 cells without buffers and ties, 38,665 with them, and 8 SRAMs | release-g, sign-off's size check | f1b8227 |
 | SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-g | f1b8227 |
 | Starting utilization | 52% | 51.97% | release-g | f1b8227 |
 | Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-g | f1b8227 |
 | Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.031 ns, TNS -0.106 ns (release 1.0: -0.011, -0.075 ns) | release-g | f1b8227 |
 | Global route | no overflow | none | release-g | f1b8227 |
-| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.709 ns (+0.611, +0.727, +0.018 ns), extracted (release 1.0: 0.938 ns) | release-g | f1b8227 |
-| Setup, routed, every corner and mode | no negative slack | +0.018 ns, func at the slow corner (release 1.0: +0.171 ns) | release-g | f1b8227 |
-| Hold, routed, every corner and mode | no negative slack | +0.044 ns at the fast corner (release 1.0: +0.058 ns) | release-g | f1b8227 |
-| Clock insertion delay and skew, after the ECO stage | 2.7 ns and 0.6 ns | 1.987 ns and 0.392 ns, extracted (release 1.0: 2.365 and 0.512 ns) | release-g, `make check-clock-tree` | f1b8227 |
-| Clock insertion delay and skew, before the ECO stage | 2.5 ns and 0.45 ns | 1.995 ns and 0.402 ns, extracted (release 1.0: 2.365 and 0.893 ns) | release-g | f1b8227 |
+| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.544 ns (+0.569, +0.734, +0.190 ns), extracted (release 1.1: 0.709 ns) | release-i | 2dc6b24 |
+| Setup, routed, every corner and mode | at least +0.15 ns (release 1.2) | +0.190 ns, func at the slow corner (release 1.1: +0.018 ns) | release-i | 2dc6b24 |
+| Hold, routed, every corner and mode | at least +0.04 ns at the fast corner (release 1.2) | +0.029 ns at the fast corner, missed (release 1.1: +0.044 ns) | release-i | 2dc6b24 |
+| Clock insertion delay and skew, after the ECO stage | 2.7 ns and 0.6 ns | 1.925 ns and 0.430 ns, extracted (release 1.1: 1.987 and 0.392 ns) | release-i, `make check-clock-tree` | 2dc6b24 |
+| Clock insertion delay and skew, before the ECO stage | 2.5 ns and 0.45 ns | 1.925 ns and 0.429 ns, extracted, no leaf delayed and no SRAM clock buffer added (release 1.1: 1.995 and 0.402 ns) | release-i | 2dc6b24 |
 | Clock buffers and inverters | fewer than release 1.0 | 1,225 (release 1.0: 1,710) | release-g | f1b8227 |
-| DRC and LVS, kit decks | clean | both pass, DRC 37 minutes | release-g | f1b8227 |
-| Power, workload at the slow corner | below release 1.0 | 20.00 mW, clock network 5.94 mW (release 1.0: 20.66 and 6.26 mW) | release-g | f1b8227 |
-| Static IR drop | 3% per rail | 0.156% (1.69 mV) on the worse rail (release 1.0: 0.133%) | release-g | f1b8227 |
+| DRC and LVS, kit decks | clean | both pass, spares included, DRC 32 minutes | release-i | 2dc6b24 |
+| Power, workload at the slow corner | below release 1.0's 20.66 mW | 20.73 mW, missed; clock network 6.34 mW, spares 0.071 mW (release 1.1: 20.00 and 5.94 mW) | release-i, `build/power_groups.txt` | 2dc6b24 |
+| Static IR drop | 3% per rail | 0.166% (1.80 mV) on the worse rail (release 1.1: 0.156%) | release-i | 2dc6b24 |
 | Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs pass, lines 100% (909 of 909), branches 100% (287 of 287), mutants 30 of 30 and 20 of 20 caught, none surviving | release-e | 335463b |
-| Scan chains | 8 chains of at most 800 | 8 chains, shift passes on the final database | release-g, `make check-scan-shift` | f1b8227 |
-| TopMetal2 | nothing drawn | no shape in the GDS | release-g | f1b8227 |
-| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 67 ps at the typical corner (release 1.0: 60 ps) | release-g | f1b8227 |
+| Scan chains | 8 chains of at most 800 | 8 chains (seven of 668, one of 662, the 57 spare flip-flops on them), shift passes on the final database | release-i, `make check-scan-shift` | 2dc6b24 |
+| TopMetal2 | nothing drawn | no shape in the GDS | release-i | 2dc6b24 |
+| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 70 ps at the typical corner (release 1.1: 67 ps) | release-i | 2dc6b24 |
 | Antenna, diodes credited only below the layer checked | ratio 200 | no gate over 200 (the deck reports only gates over the ratio; release 1.0: three SRAM data-pin gates at 200.8 to 206.8) | release-g, `make check-antenna-strict` | f1b8227 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30, record 17 of 17 | release-g | f1b8227 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | release-i | 2dc6b24 |
+| Spare islands | every register within 200 um of a free spare of each kind | 57 islands, 1,368 cells, 17,375 um2 (2.41% of the final cell area); worst 176.6 um (nand2) | release-i, `make check-spares` | 2dc6b24 |
+| Capture flip-flops | within 30 um of their `A_DOUT` pin | 492 of 512; the other 20 at 30 to 49.8 um, missed; median 12.7 um; no buffer between pin and register; read setup at least +1.198 ns, next stage at least +0.489 ns (release 1.1: 204 over 30 um, up to 1,801 um, six buffers, +0.018 ns) | release-i, `make check-capture` | 2dc6b24 |
+| Trunk nets on Metal4 to TopMetal1 | at least 90% | 98.9 to 99.8% | release-i | 2dc6b24 |
 | CI (`.ci/run`) in a fresh clone | about 20 minutes | 5 min 51 s, test and flow side by side, with two flow runs beside it | CI of 5717966 | 5717966 |
 
 The cell counts in the table are sign-off's, on the synthesized netlist:
