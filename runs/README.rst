@@ -421,6 +421,16 @@ figure.
      - 0
      - 729,534
      - release-1.2.rst
+\n   * - release-i
+     - 06b9b3f, brought forward to 2dc6b24 while routing
+     - release 1.2: make signoff from a clean clone with chained repeaters made buf_4; pre-ECO skew 0.429 ns; SIGNOFF PASS, 29 pass; own checks pass but the capture check (20 of 512 over 30 um); hold and power targets missed
+     - 0.190
+     - 0.000
+     - 0.029
+     - 0
+     - 0
+     - 737,991
+     - release-1.2.rst
 
 Probes beside the runs
 ----------------------

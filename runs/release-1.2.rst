@@ -135,3 +135,65 @@ estimate and its extraction differ by 0.119 ns on the worst path, within
 the 0.125 ns that set its margin. The trunk's centre net again came out of
 the stage's routing open and was routed again (runs/eco-a.rst).
 
+``make signoff`` ended after 3 h 30 min 22 s (5.6 GB at most) at 07:12. The
+views were read back within their sign-off slacks, and the whole sign-off
+run ended in SIGNOFF PASS at ``tdu`` with 29 checks passed (frozen,
+rebuilt, levels, faults and record not applicable), writing
+runs/signoff.csv with ``--record``. Every own check passed and failed on its
+bad input, except the capture check (below). The ``make`` exit status was
+therefore 2.
+
+===================================== ================= =================
+Figure                                release-i (1.2)   release-g (1.1)
+===================================== ================= =================
+Setup, func, slow corner              +0.190 ns         +0.018 ns
+Hold, fast corner                     +0.029 ns         +0.044 ns
+Skew and insertion before the ECO     0.429, 1.925 ns   0.402, 1.995 ns
+stage (own check, extracted)
+Skew and insertion after it           0.430, 1.925 ns   0.392, 1.987 ns
+Leaves delayed, SRAM clock buffers    0, 0              0, 0
+Balancing chain buffers               272               286
+Trunk on Metal4 to TopMetal1          98.9 to 99.8%     98.5 to 99.8%
+Total power                           20.73 mW          20.00 mW
+Clock network                         6.34 mW           5.94 mW
+Registers, combinational, SRAMs       7.18, 5.25,       7.17, 4.93,
+                                      1.96 mW           1.96 mW
+Spare flip-flops and clock gates      0.071 mW          -
+Other spares                          0.0005 mW         -
+Cell area (sign-off)                  737,991 um2       711,515 um2
+Cells placed (sign-off)               43,819            42,316
+Spare cells                           1,368, 17,375 um2 -
+Stage balance                         0.544 ns          0.709 ns
+Static drop, worse rail               0.166%            0.156%
+Clock-pin slew, typical corner        70 ps             67 ps
+Scan chains                           7 x 668 + 662     7 x 660 + 659
+Capture flip-flops over 30 um         20, at most       204, at most
+                                      49.8 um           1,801 um
+Read setup at the capture register    +1.198 ns         +0.018 ns
+Stage after it                        +0.489 ns         +0.611 ns
+DRC, LVS                              pass, pass        pass, pass
+===================================== ================= =================
+
+The six wire buffers of release-g's worst path, bank 6 ``A_DOUT[58]`` to
+``captured[58]``, are gone: every capture flip-flop is driven straight from
+its pin (no buffer on any of the 512), and the wire that they drove now
+follows the register in the bank-selected word, where the chained
+repeaters are ``buf_4``.
+
+Targets that release-i misses, each after one attempt:
+
+- Hold at the fast corner, +0.029 ns against +0.04 ns, on ``scan_in[5]``
+  into ``lane0.ratio.s4_ratio[3]``, the first flip-flop of chain 5, in func
+  and shift alike. The ECO stage repairs hold to +0.04 ns on its estimates.
+- Power below release 1.0's 20.66 mW: 20.73 mW. Against release-g the
+  clock network takes 0.40 mW more (the spare clock gates on the taps and
+  a different tree), combinational power 0.32 mW more (the buf_4
+  repeaters), and the spares themselves 0.071 mW.
+- Capture flip-flops within 30 um of their pins: the same 20 bits as in
+  release-h, moved out of the channel mouths by the placement stage's
+  detailed placement. Keeping them fixed through that stage, or starting
+  the mouth blockages below their two rows, was not tried.
+
+The strict antenna probe (``make check-antenna-strict``) was not run on
+release-i's GDS.
+
