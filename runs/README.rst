@@ -421,7 +421,7 @@ figure.
      - 0
      - 729,534
      - release-1.2.rst
-\n   * - release-i
+   * - release-i
      - 06b9b3f, brought forward to 2dc6b24 while routing
      - release 1.2: make signoff from a clean clone with chained repeaters made buf_4; pre-ECO skew 0.429 ns; SIGNOFF PASS, 29 pass; own checks pass but the capture check (20 of 512 over 30 um); hold and power targets missed
      - 0.190
