@@ -275,7 +275,7 @@ Release 1.2
        Their data inputs are tied, so no repair step sizes them, and the
        island report checks that they keep their masters and are free of
        ``dont_touch``.
-     - release-h: 57 spare flip-flops on the eight chains, 57 spare gates
+     - release-i: 57 spare flip-flops on the eight chains, 57 spare gates
        on the tree (``4_cts.log``); ``make check-spares``
    * - U2
      - serious
@@ -283,7 +283,7 @@ Release 1.2
        Liberty's default fanout limit of 8, and repair cannot split a
        ``dont_touch`` tie.
      - Five ties an island, none with more than eight inputs.
-     - release-h: sign-off's electrical check; ``make check-spares``
+     - release-i: sign-off's electrical check; ``make check-spares``
        counts the inputs on every tie
    * - U3
      - serious
@@ -296,7 +296,7 @@ Release 1.2
        wiring, and splices their wires back. The DEF of the change differs
        from the base's only in those nets (``scripts/metal_diff.py``), and
        the trunk-layer check and the open-net repair stay in the stage.
-     - metal-a on release-g; rehearsal-a on release-h
+     - metal-a on release-g; rehearsal-a on release-i's final database
    * - U4
      - serious
      - A rehearsal change that is a constant in every mode has no timed
@@ -314,7 +314,7 @@ Release 1.2
        func. Both enables of the gate are on ``scan_en``, because OpenSTA
        takes the gated clock as CLK and GATE alone and would leave a gate
        whose enable is tied low unclocked in shift mode as well.
-     - release-h: power by group against release-g, spares apart
+     - release-i: power by group against release-g, spares apart
        (``build/power_groups.txt``)
    * - U6
      - minor
@@ -323,7 +323,7 @@ Release 1.2
      - The +0.15 ns target stays as the base's floor, and the island
        report gives every register group's slack, so that a change near
        the worst paths takes nearer spares.
-     - release-h island report (``groups.csv``), runs/release-1.2.rst
+     - release-i island report (``groups.csv``), runs/release-1.2.rst
    * - U7
      - minor
      - With ``buf_4`` alone, a 0.1 to 0.2 ns hold miss from a change takes
