@@ -36,3 +36,25 @@ Second pair, islands 15 and 5
 
 ``eco/rehearsal_b.tcl`` runs the same change with island 44 left out, which
 takes island 5, 229 um from island 15.
+The stage ran in about 3 minutes on 4 threads. The scratch route held the
+other 42,866 nets as 700,387 special boxes and routed the 9 changed nets
+from 15 markers to none in three passes. No changed net was over the
+antenna ratio, none was open, and the trunk nets kept their wires (98.9 to
+99.8% on Metal4 to TopMetal1, as the base). The DEF of the change differs
+from the base's in the 9 nets alone.
+
+=========================================== ============ ============
+Path (flow's extraction)                    Setup, slow  Hold, fast
+=========================================== ============ ============
+``s5_mean[1]`` through ``spare_15_inv2_0``  +7.795 ns    +0.329 ns
+and ``spare_5_xor2`` to ``spare_5_dff/D``
+``spare_5_dff`` output, now also to the     +8.381 ns    +0.236 ns
+xor (before the change +8.698, +0.105 ns)
+Worst of the design, before and after       +0.190 ns    +0.061 ns
+=========================================== ============ ============
+
+No hold repair was needed, so the spare delay cells were not used. The
+change reconnected 4 instances and the nets
+``background.lanes[0].s5_mean[1]``, ``rehearsal_inverted``,
+``rehearsal_next``, ``spare_5_dff_scan_q``, the scan enable net that left
+the clock gate, and four tie nets of islands 15 and 5.
