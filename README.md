@@ -187,7 +187,7 @@ beside.
 | Spare islands | every register within 200 um of a free spare of each kind | 57 islands, 1,368 cells, 17,375 um2 (2.41% of the final cell area); worst 176.6 um (nand2) | release-i, `make check-spares` | 2dc6b24 |
 | Capture flip-flops | within 30 um of their `A_DOUT` pin | 492 of 512; the other 20 at 30 to 49.8 um, missed; median 12.7 um; no buffer between pin and register; read setup at least +1.198 ns, next stage at least +0.489 ns (release 1.1: 204 over 30 um, up to 1,801 um, six buffers, +0.018 ns) | release-i, `make check-capture` | 2dc6b24 |
 | Trunk nets on Metal4 to TopMetal1 | at least 90% | 98.9 to 99.8% | release-i | 2dc6b24 |
-| CI (`.ci/run`) in a fresh clone | about 20 minutes | 5 min 51 s, test and flow side by side, with two flow runs beside it | CI of 5717966 | 5717966 |
+| CI (`.ci/run`) in a fresh clone | about 20 minutes | 4 min 4 s, test and flow side by side, with two sign-off runs beside it | CI of 7a2ebcc | 7a2ebcc |
 
 The cell counts in the table are sign-off's, on the synthesized netlist:
 the SRAMs are left out, and the one delay cell counts as a buffer.
