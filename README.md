@@ -234,7 +234,8 @@ hand-off views into build/views (GDS, LEF abstract, Liberty and SPEF for
 each corner in a session of its own, final netlist, an SDC for each mode),
 reads them back in a fresh session for each corner and mode, and runs the
 whole sign-off with `--record` and the project's own checks beside it on the
-final netlist and the slow corner's SPEF. It took 2 h 22 min on 8 threads in
+final netlist and the slow corner's SPEF. It took 3 h 30 min on 8 threads in
+release-i, with other runs sharing the machine, and 2 h 22 min in
 release-g. `make own-checks` and `make own-faults` run the project's own
 checks and show each one failing on its bad input; `make
 check-antenna-strict` is a probe of the final GDS beside them
