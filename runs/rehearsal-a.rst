@@ -58,3 +58,25 @@ change reconnected 4 instances and the nets
 ``background.lanes[0].s5_mean[1]``, ``rehearsal_inverted``,
 ``rehearsal_next``, ``spare_5_dff_scan_q``, the scan enable net that left
 the clock gate, and four tie nets of islands 15 and 5.
+
+Its own sign-off configuration (``signoff/rehearsal.toml``: the same locked
+limits, ``[frozen]`` from release-i's final database keeping
+``base_layers``, ``pins``, ``outline`` and ``clock_tree``, and at most 9
+rerouted nets) ended in SIGNOFF PASS with 30 checks passed, equivalence
+against the unchanged RTL, DRC (34 min) and LVS included, and wrote its
+figures to runs/signoff.csv with ``--record``:
+
+===================================== ============ ============
+Figure                                release-i    rehearsal-a
+===================================== ============ ============
+Cells added, removed, resized, moved  -            0, 0, 0, 0
+Nets rerouted (goal at most 9)        -            9
+Setup, func, slow corner              +0.190 ns    +0.190 ns
+Hold, fast corner                     +0.029 ns    +0.029 ns
+Power                                 20.73 mW     20.74 mW
+Router violations                     0            0
+===================================== ============ ============
+
+So a change on this base can be signed off as metal only, with the limit
+found at the first pair: a spare whose pin lies under another net's wire
+cannot be reached without moving that wire.

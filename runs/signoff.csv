@@ -14,3 +14,18 @@ tdu,setup_slack_ns,0.190454
 tdu,synth_cells,38665
 tdu,timed_endpoints,23464
 tdu,wire_length_um,3.17839e+06
+rehearsal,bench_latency_cycles,10
+rehearsal,bench_slice_pair_cycles,8196
+rehearsal,cell_area_um2,737991
+rehearsal,core_area_um2,5.25135e+06
+rehearsal,die_area_um2,5.49777e+06
+rehearsal,excepted_endpoints,6
+rehearsal,exceptions,6
+rehearsal,hold_slack_ns,0.029254
+rehearsal,max_delays_ns,9.708
+rehearsal,period_ns,9.708
+rehearsal,power_mw,20.7406
+rehearsal,setup_slack_ns,0.190455
+rehearsal,synth_cells,38665
+rehearsal,timed_endpoints,23468
+rehearsal,wire_length_um,3.17883e+06
