@@ -431,6 +431,16 @@ figure.
      - 0
      - 737,991
      - release-1.2.rst
+   * - rehearsal-a
+     - eco/rehearsal.tcl and rehearsal_b.tcl on release-i
+     - metal-only change timed in func through spares of two islands: first pair stopped on a held wire over a spare pin; second pair 9 nets rerouted, SIGNOFF PASS with 30 checks under [frozen]
+     - 0.190
+     - 0.000
+     - 0.029
+     - 0
+     - 0
+     - 737,991
+     - rehearsal-a.rst
 
 Probes beside the runs
 ----------------------

@@ -194,6 +194,12 @@ Targets that release-i misses, each after one attempt:
   detailed placement. Keeping them fixed through that stage, or starting
   the mouth blockages below their two rows, was not tried.
 
-The strict antenna probe (``make check-antenna-strict``) was not run on
-release-i's GDS.
+``signoff run signoff/tdu.toml --release`` then passed on the same build
+in 14 min 40 s with 30 checks, the record 17 of 17. The strict antenna
+probe (``make check-antenna-strict``) was not run on release-i's GDS.
+
+The metal-only change stage and its own sign-off were rehearsed on
+release-i's final database (runs/rehearsal-a.rst): SIGNOFF PASS with 30
+checks under ``[frozen]``, 9 nets rerouted and no cell added, removed,
+resized or moved.
 

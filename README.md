@@ -23,7 +23,9 @@ commits between change the own checks, the island report that the views
 stage runs, the rehearsal change and the documents, and no stage had read
 them yet), with build/ a link to a new, empty folder, on 8 threads. Its
 whole sign-off run ended in SIGNOFF PASS at `tdu` with 29 checks passed,
-writing runs/signoff.csv with `--record` (runs/release-1.2.rst). Every
+writing runs/signoff.csv with `--record` (runs/release-1.2.rst), and
+`signoff run signoff/tdu.toml --release` then passed on the same build with
+30 checks in 15 min, the record 17 of 17. The pending list is empty. Every
 project check passes on the same layout and fails on its bad input, except
 the capture check, which fails on 20 of the 512 capture flip-flops. What
 release 1.2 misses, with its best figure and what limits it:
@@ -42,8 +44,13 @@ release 1.2 misses, with its best figure and what limits it:
   (release 1.1: 204 over 30 um, up to 1,801 um). One attempt.
 
 Release-h, the first clean run of release 1.2 (commit f97245a), failed
-sign-off on setup at -0.023 ns before the repeater change. The metal-only
-rehearsal on release-i's base is in runs/rehearsal-a.rst.
+sign-off on setup at -0.023 ns before the repeater change. A metal-only
+change rehearsed on release-i's final database (a register of the
+least-slack group through spare gates of two islands 229 um apart into a
+spare flip-flop, enabled) ended in SIGNOFF PASS with 30 checks under
+`[frozen]` (`base_layers`, `pins`, `outline`, `clock_tree`), 9 nets
+rerouted and no cell added, moved or resized; its first island pair failed
+because a spare's pin lay under another net's wire (runs/rehearsal-a.rst).
 
 Release 1.1 is run release-g at commit f1b8227 (SIGNOFF PASS with 29
 checks, `--release` with 30; runs/release-1.1.rst). It changed the flow
@@ -183,7 +190,8 @@ beside.
 | TopMetal2 | nothing drawn | no shape in the GDS | release-i | 2dc6b24 |
 | Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 70 ps at the typical corner (release 1.1: 67 ps) | release-i | 2dc6b24 |
 | Antenna, diodes credited only below the layer checked | ratio 200 | no gate over 200 (the deck reports only gates over the ratio; release 1.0: three SRAM data-pin gates at 200.8 to 206.8) | release-g, `make check-antenna-strict` | f1b8227 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | release-i | 2dc6b24 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30, record 17 of 17 | release-i | 2dc6b24 |
+| Metal-only change on the base | SIGNOFF PASS under `[frozen]` | SIGNOFF PASS, 30 checks; 9 nets rerouted, no cell added, moved or resized | rehearsal-a | 2dc6b24 and eco/rehearsal_b.tcl |
 | Spare islands | every register within 200 um of a free spare of each kind | 57 islands, 1,368 cells, 17,375 um2 (2.41% of the final cell area); worst 176.6 um (nand2) | release-i, `make check-spares` | 2dc6b24 |
 | Capture flip-flops | within 30 um of their `A_DOUT` pin | 492 of 512; the other 20 at 30 to 49.8 um, missed; median 12.7 um; no buffer between pin and register; read setup at least +1.198 ns, next stage at least +0.489 ns (release 1.1: 204 over 30 um, up to 1,801 um, six buffers, +0.018 ns) | release-i, `make check-capture` | 2dc6b24 |
 | Trunk nets on Metal4 to TopMetal1 | at least 90% | 98.9 to 99.8% | release-i | 2dc6b24 |
