@@ -156,7 +156,10 @@ foreach net $gate_nets {
 # branches
 # Gates of more than 32 registers hang on a branch, because they have two
 # or three levels below them, and the other gates and the leaf buffers of
-# free registers on a tap below a branch. A tap spans at most twice a
+# free registers on a tap below a branch. A spare clock gate clocks one idle
+# flip-flop and is grouped with the registers around it: on taps of their
+# own, the gates of release-i's 57 islands took 12 taps more than
+# release-g's 37, and the tap buffers 0.25 mW more. A tap spans at most twice a
 # leaf, because taps in the sparse west half otherwise carry over 1 mm of
 # wire. A branch is placed half way between its driver and the centre of
 # its loads, so that loads on the driver's side are not reached through a
@@ -173,7 +176,7 @@ proc branches {pins driver_x driver_y {centred 0}} {
     foreach pin $pins {
         set cell [get_cells -of_objects $pin]
         set name [get_full_name $cell]
-        if {[get_property $cell ref_name] ne "sg13g2_slgcp_1"} {
+        if {[get_property $cell ref_name] ne "sg13g2_slgcp_1" || [string match spare_* $name]} {
             lappend register_pins $pin
         } elseif {[info exists gate_loads($name)] && $gate_loads($name) > 32} {
             lappend large_gates $pin
@@ -314,9 +317,14 @@ proc sink_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
+# A spare flip-flop is idle in func and sits one clock gate below the
+# registers of its leaf; counted, it would set its leaf and the target late.
 proc branch_latest {pin} {
     global latest_below
     set cell [get_cells -of_objects $pin]
+    if {[string match spare_*_dff [get_full_name $cell]]} {
+        return -1e9
+    }
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
     if {[llength $outputs] != 1 || ![regexp {^sg13g2_(buf|slgcp)} [get_property $cell ref_name]]} {
         return [sink_arrival $pin]
@@ -352,6 +360,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             } else {
                 set latest [sink_arrival $load]
             }
+            if {$latest < -1e8} continue
             set stages [expr {int(($target - $latest) / $stage_delay)}]
             if {$stages > 0 && [info exists latest_below($name)]} {
                 dict lappend groups $name $stages $load
