@@ -2,10 +2,6 @@ source flow/setup.tcl
 source flow/summary.tcl
 open_stage 5_route
 
-set ::flow_scan_en_free 1
-set ::clock_tree_built 1
-read_constraints constraints/tdu_func.sdc
-
 if {![design_is_routed]} {
     error "5_route.odb has unrouted nets"
 }
@@ -37,8 +33,17 @@ if {[llength $shared]} {
     error "[llength $shared] nets have the name of an instance, the first [lindex $shared 0]"
 }
 
+# The SDC is read once the wires are extracted, so that its port budgets
+# take their reference register from extracted clock latencies, as sign-off
+# and the hand-off SDC do. On release-i's routed database the stage read
+# the worst fast-corner hold (the shift input scan_in[5]) at +0.061 ns with
+# the SDC read before them and +0.027 ns with it read after; sign-off read
+# +0.029 ns.
 estimate_parasitics -placement
 read_extracted 5_route
+set ::flow_scan_en_free 1
+set ::clock_tree_built 1
+read_constraints constraints/tdu_func.sdc
 stage_summary "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -231,7 +236,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filte
     }
 }
 
-repair_timing -hold -hold_margin 0.04
+# Hold is repaired with a margin of 0.08 ns: 0.04 ns left release-i's fast
+# corner at +0.029 ns at sign-off.
+repair_timing -hold -hold_margin 0.08
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 stage_summary "repaired"
 
