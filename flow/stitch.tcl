@@ -87,6 +87,18 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
 }
 
+# No chain ends on a spare flip-flop. As the driver of scan_out, one was
+# sized up by the placement repair, and its fixed clock gate beside it then
+# overlapped it (release-j's first start). A spare at a chain's end moves
+# to its start.
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    while {[string match spare_* [[lindex $chain end] getName]]} {
+        set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    }
+    lset chains $index $chain
+}
+
 # connections
 set scan_enable [[$block findBTerm scan_en] getNet]
 for {set index 0} {$index < $chain_count} {incr index} {
