@@ -129,12 +129,13 @@ foreach x [list $core_left [expr {$core_right - $sram_width}]] {
 # Every signal of a channel leaves it through the mouth that faces the
 # centre, and with cells at full density there detailed routing stalled on
 # shorts at the SRAM corners. The placer may fill half of each mouth, 50 um
-# either side of the strip's inner edge. The mouth leaves out the two rows
-# beside each SRAM's halo that hold its capture registers (17 um with the
-# halo and the rows' offset): over them, detailed placement moved the
-# outermost capture registers 36 to 54 um along the row, out of the
-# blockage (release-i).
-set capture_band 17.0
+# either side of the strip's inner edge. Detailed placement treats the
+# blockage as a hard one over every row that it touches, and moved the
+# outermost capture registers 36 to 54 um along their rows out of it
+# (release-i). The mouth therefore leaves out the two rows beside each
+# SRAM's halo that hold its capture registers and one row more: 25 um from
+# the SRAM, since the far capture row ends 19.78 um from it.
+set capture_band 25.0
 foreach edge [list [expr {$core_left + $sram_width}] [expr {$core_right - $sram_width}]] {
     foreach index {0 2} {
         set top [expr {$core_top - $sram_height - [lindex $offsets $index]}]
