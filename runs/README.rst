@@ -441,6 +441,36 @@ figure.
      - 0
      - 737,991
      - rehearsal-a.rst
+   * - eco-b
+     - 1e6491f on release-i's routed database
+     - ECO stage with its SDC read after extraction and a hold margin of 0.08 ns, then finishing and sign-off's timing checks alone: 6 hold buffers, hold +0.081 ns against release-i's +0.029
+     - 0.182
+     - 0.000
+     - 0.081
+     - 0
+     - 0
+     - -
+     - eco-b.rst
+   * - release-j-1
+     - 1e6491f
+     - first start of release-j from a clean clone: stopped in placement (DPL-0033), repair had sized up spare_50_dff, the end of chain 6, into its fixed clock gate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.2.rst
+   * - release-j-2
+     - 5d8d381 (no chain ends on a spare)
+     - second start, stopped by hand in global route: 4 capture flip-flops over 30 um after placement (up to 59 um), since detailed placement blocks every row that a mouth blockage touches; tree with 42 taps and 187 balancing buffers (release-i 49 and 272)
+     - -0.026
+     - -0.062
+     - 0.090
+     - -
+     - -
+     - -
+     - release-1.2.rst
 
 Probes beside the runs
 ----------------------
@@ -450,7 +480,10 @@ release-d in 14 min 51 s and that of release-e in 13 min 39 s, on 4 threads,
 with the same result: PASS, worst ratio 206.8 against the probe's limit of
 220, on three SRAM data-pin gates (release-1.0.rst). On the GDS of
 release-f and release-g, with the SRAM pin diodes, it found no gate over
-200 (release-1.1.rst).
+200 (release-1.1.rst). On the GDS of release-i, on one thread in 14 min
+44 s, it passed with two gate shapes over 200, both at 219.3 against the
+probe's limit of 220, at (2437.2, 1445.3) and (2437.2, 1447.1) um, inside
+the outline of an SRAM of the east strip, so gates of its input circuitry.
 
 ``scripts/clock_trace.tcl`` traced every clock sink of release-e through the
 tree stage's database on placement estimates and through the routed
