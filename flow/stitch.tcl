@@ -87,17 +87,58 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
 }
 
-# No chain ends on a spare flip-flop. As the driver of scan_out, one was
-# sized up by the placement repair, and its fixed clock gate beside it then
-# overlapped it (release-j's first start). A spare at a chain's end moves
-# to its start.
+# spare flip-flops
+# A spare flip-flop is taken out of the place that the bands gave it and put
+# back between the two neighbours of its chain where it adds the least
+# wire, never at an end and never between the synchronizer's stages. In its
+# band order a spare can drive a capture register of another channel: as
+# the end of chain 6 (release-j's first start) and as the driver of a
+# 700 um link (its second), placement repair sized the spare up into its
+# fixed clock gate.
+proc flop_xy {inst} {
+    global dbu
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+proc link {a b} {
+    lassign [flop_xy $a] ax ay
+    lassign [flop_xy $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
 for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
-    while {[string match spare_* [[lindex $chain end] getName]]} {
-        set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    set spares {}
+    foreach inst $chain {
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
+        }
+    }
+    foreach spare $spares {
+        set chain [lsearch -all -inline -not -exact $chain $spare]
+        set best -1
+        for {set k 0} {$k < [llength $chain] - 1} {incr k} {
+            set before [lindex $chain $k]
+            set after [lindex $chain [expr {$k + 1}]]
+            if {$before eq $sync_first} continue
+            set cost [expr {[link $before $spare] + [link $spare $after] - [link $before $after]}]
+            if {$best < 0 || $cost < $best_cost} {
+                set best $k
+                set best_cost $cost
+            }
+        }
+        set chain [linsert $chain [expr {$best + 1}] $spare]
     }
     lset chains $index $chain
 }
+set longest 0.0
+foreach chain $chains {
+    for {set k 1} {$k < [llength $chain] - 1} {incr k} {
+        set inst [lindex $chain $k]
+        if {![string match spare_* [$inst getName]]} continue
+        set longest [expr {max($longest, [link [lindex $chain [expr {$k - 1}]] $inst], [link $inst [lindex $chain [expr {$k + 1}]]])}]
+    }
+}
+puts [format "scan: spare flip-flops inside their chains, longest link %.1f um" $longest]
 
 # connections
 set scan_enable [[$block findBTerm scan_en] getNet]
