@@ -89,8 +89,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
 # spare flip-flops
 # A spare flip-flop is taken out of the place that the bands gave it and put
-# back between the two neighbours of its chain where it adds the least
-# wire, never at an end and never between the synchronizer's stages. In its
+# back between the two neighbours of its chain nearest to it (the shorter
+# longest link), never at an end and never between the synchronizer's
+# stages. In its
 # band order a spare can drive a capture register of another channel: as
 # the end of chain 6 (release-j's first start) and as the driver of a
 # 700 um link (its second), placement repair sized the spare up into its
@@ -120,7 +121,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
             set before [lindex $chain $k]
             set after [lindex $chain [expr {$k + 1}]]
             if {$before eq $sync_first} continue
-            set cost [expr {[link $before $spare] + [link $spare $after] - [link $before $after]}]
+            set cost [expr {max([link $before $spare], [link $spare $after])}]
             if {$best < 0 || $cost < $best_cost} {
                 set best $k
                 set best_cost $cost
