@@ -4,6 +4,39 @@ open_stage 3_1_global_place
 set ::flow_scan_en_free 1
 read_constraints constraints/tdu_func.sdc
 
+# capture registers
+# Detailed placement moved a capture register 24 um along its row, out of
+# 30 um from its pin, to make room for the cells that repair had added
+# beside it (release-j's fifth start). Each capture register that repair
+# has not resized since global placement is held while cells are
+# legalised; a resized one may have grown into its neighbour and stays free.
+set capture_masters {}
+foreach sram [[ord::get_db_block] getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    foreach iterm [$sram getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+                dict set capture_masters [$load getInst] [[[$load getInst] getMaster] getName]
+            }
+        }
+    }
+}
+proc legalise {} {
+    set held {}
+    dict for {flop master} $::capture_masters {
+        if {[[$flop getMaster] getName] eq $master && [$flop getPlacementStatus] eq "PLACED"} {
+            $flop setPlacementStatus FIRM
+            lappend held $flop
+        }
+    }
+    detailed_placement
+    foreach flop $held {
+        $flop setPlacementStatus PLACED
+    }
+    puts "legalised with [llength $held] of [dict size $::capture_masters] capture registers held"
+}
+
 # repair at the slow corner
 # The clock is ideal until the tree is built.
 estimate_parasitics -placement
@@ -43,11 +76,11 @@ repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone"
 global_connect
 
 # detailed placement, then sizing on the legal placement
-detailed_placement
+legalise
 optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -sequence "sizeup,swap"
-detailed_placement
+legalise
 check_placement -verbose
 
 # supply checks
