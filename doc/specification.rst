@@ -127,8 +127,9 @@ therefore sits in the channel next to the pins, and the SRAM clock is not
 advanced. Each capture flip-flop is placed before global placement in one
 of the two rows next to its SRAM's halo, below its ``A_DOUT`` pin (even bits
 in the near row, odd bits in the far one, since the pins are 11.24 um apart
-and the flip-flop is 16.8 um wide), and held there while the placer runs, so
-every one lies within 30 um of its pin and the long wire to the centre
+and the flip-flop is 16.8 um wide), and held there while the placer runs and while the placement stage
+legalises the cells that repair adds (a register that repair has resized
+is left free), so every one lies within 30 um of its pin and the long wire to the centre
 follows the register with a whole cycle. That wire then belongs to the
 bank-selected word of stage 4 of the background unit, up to 28 repeaters
 from a west channel to the east lane. Every repeater that drives or follows
@@ -261,7 +262,9 @@ the wider side of their box, until a group holds at most eight sinks and
 spans at most 200 um. A leaf is an ``sg13g2_buf_4`` when its load (the pin
 capacitance and a wire as long as the half perimeter of its box, at the
 fitted clock wire figure of 0.172 fF/um) is under 25 fF, and an
-``sg13g2_buf_8`` otherwise.
+``sg13g2_buf_8`` otherwise. The clock gate of a spare island clocks one
+idle flip-flop, so it is grouped into leaves with the registers around it
+rather than put on a tap, and its flip-flop is left out of the balancing.
 
 Every stage that estimates wires, the tree stage included, uses figures
 fitted from the slow corner's extraction of release-e (runs/wire_fit.rst):
@@ -376,7 +379,9 @@ is needed to flush them.
 
 Every flip-flop is a scan flip-flop on one of eight chains of at most 800
 flip-flops, stitched by placement after global placement. No chain ends on the
-synchronizer's first stage. While ``scan_en`` is 1 the memory enables are held
+synchronizer's first stage. Each spare flip-flop goes between the two
+neighbours of its chain nearest to it, never at an end, so that it drives
+a short link and no repair step sizes it. While ``scan_en`` is 1 the memory enables are held
 low, ``rst_n`` is ignored and the internal reset is held released, so a shift
 neither writes a memory nor clears a chain. The RTL declares the scan ports
 and ties ``scan_out`` low.
@@ -479,6 +484,13 @@ centre, horizontally on Metal3 and Metal5. With 0.42 um pitch on Metal3 a
 100 um channel has about 240 tracks on that layer and as many again on
 Metal5, so the signals take a little over half the tracks, leaving room for
 the clock and repair buffers.
+
+Every signal of a channel leaves it through the mouth that faces the
+centre, so the placer may fill only half of each mouth, 50 um either side
+of the strip's inner edge. The mouth's blockage starts 25 um from each SRAM,
+clear of the two rows of capture registers: detailed placement treats such
+a blockage as a hard one over every row that it touches, and over the
+capture rows it moved the outermost capture registers out of the mouth.
 
 Outline
 ~~~~~~~
