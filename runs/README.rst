@@ -471,6 +471,36 @@ figure.
      - -
      - -
      - release-1.2.rst
+   * - release-j-3
+     - 0a0b302 (mouths 25 um from the SRAMs), clean build
+     - third start: stopped in placement (DPL-0033), repair had sized up spare_20_dff, which drove a 700 um chain link to another channel's capture register
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.2.rst
+   * - release-j-4
+     - fe612d3, from global placement
+     - fourth start, stopped by hand after global placement: spares put back where they added the least wire left one on a 736 um link
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.2.rst
+   * - release-j-5
+     - 27ea078, from global placement
+     - fifth start, stopped by hand in the clock-tree stage: spares' longest chain link 203.5 um, but detailed placement moved one capture flip-flop to 36 um from its pin
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.2.rst
 
 Probes beside the runs
 ----------------------
