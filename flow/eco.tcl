@@ -85,9 +85,14 @@ repair_design -slew_margin 10 -cap_margin 10
 # whose latest register is more than 0.5 ns ahead of the latest register of
 # the block gets a buffer ahead of it, once a pass, until none is left or
 # ten passes have run. Setup and hold are repaired after it.
+# The spare flip-flops are left out: they are idle in func, and one clock
+# gate below their leaf they arrive after every register. Counted, they
+# made release-j's first ECO stage delay 8 leaves and buffer 3 SRAM clock
+# pins against a latest register of 1.985 ns instead of 1.923.
 proc register_clock_pins {} {
     lmap pin [sta::all_registers -clock_pins] {
-        if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[string match *gcp* [get_property $cell ref_name]] || [string match spare_*_dff [get_full_name $cell]]} continue
         set pin
     }
 }
@@ -217,8 +222,7 @@ foreach pin [sta::all_registers -clock_pins] {
 # gets buffers beside it, up to four. Their read paths have over 1 ns of
 # setup slack.
 set latest 0.0
-foreach pin [sta::all_registers -clock_pins] {
-    if {[string match *gcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+foreach pin [register_clock_pins] {
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
 }
 set index 0
