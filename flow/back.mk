@@ -1,6 +1,6 @@
 # clock tree, routing, finishing and views, each stage reading the database
 # of the stage before
-.PHONY: cts global-route route-repair route eco finish views views-check
+.PHONY: cts global-route route-repair route eco electrical finish views views-check
 
 # PLACED= starts from the placement as it stands, without bringing the
 # stages before it up to date.
@@ -29,10 +29,16 @@ eco: route
 	$(call stage,5_3_eco,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/eco.tcl flow/eco_opens.tcl flow/trunk_layers.tcl flow/extract.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_route.hash,\
 	  $(OPENROAD) flow/eco.tcl)
 
+# the last slew and load misses on the extracted wires, by drivers sized up
+# in place and their nets routed again
+electrical: eco
+	$(call stage,5_4_electrical,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/electrical.tcl flow/eco_opens.tcl flow/trunk_layers.tcl flow/extract.tcl constraints/tdu_func.sdc $(FLOW_BUILD)/5_3_eco.hash,\
+	  $(OPENROAD) flow/electrical.tcl)
+
 # fill, the final database and DEF, and the GDS, which must have nothing on
 # TopMetal2
-finish: eco
-	$(call stage,6_final,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/finish.tcl flow/stream.sh constraints/tdu_func.sdc $(FLOW_BUILD)/5_3_eco.hash,\
+finish: electrical
+	$(call stage,6_final,flow/setup.tcl flow/wire_estimates.tcl flow/wire_rc.tcl flow/summary.tcl flow/finish.tcl flow/stream.sh constraints/tdu_func.sdc $(FLOW_BUILD)/5_4_electrical.hash,\
 	  $(OPENROAD) flow/finish.tcl && flow/stream.sh && python3 scripts/no_topmetal2.py $(FLOW_BUILD)/6_final.gds)
 
 # hand-off views: GDS, abstract, netlist, Liberty and SPEF of each corner

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/summary.tcl
-open_stage 5_3_eco
+open_stage 5_4_electrical
 
 set ::flow_scan_en_free 1
 set ::clock_tree_built 1
