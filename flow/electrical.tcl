@@ -85,7 +85,7 @@ if {[dict size $resized]} {
         set inst [$block findInst $name]
         $inst setPlacementStatus PLACED
         foreach iterm [$inst getITerms] {
-            if {[$iterm isSignal] && [$iterm getNet] ne "NULL"} {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
                 dict set nets [[$iterm getNet] getName] 1
             }
         }
