@@ -271,19 +271,23 @@ Release 1.2
        connect a pin of a ``dont_touch`` instance (ODB-0370).
      - Only the spare gates, diodes and ties are ``dont_touch``. The spare
        flip-flop and its clock gate stay free, the stitcher puts the
-       flip-flop on a chain and the tree builder hangs the gate on a tap.
-       Their data inputs are tied, so no repair step sizes them, and the
-       island report checks that they keep their masters and are free of
-       ``dont_touch``.
-     - release-i: 57 spare flip-flops on the eight chains, 57 spare gates
-       on the tree (``4_cts.log``); ``make check-spares``
+       flip-flop on a chain between the two neighbours nearest to it, and
+       the tree builder hangs the gate on a leaf with the registers around
+       it. A tied data input does not keep repair from sizing a spare: one
+       at a chain's end and one on a 700 um chain link were sized up into
+       their fixed clock gates (release-j's first and third starts), hence
+       the short links. The island report checks that they keep their
+       masters and are free of ``dont_touch``.
+     - release-j: 55 spare flip-flops on the eight chains, longest link
+       203.5 um, 55 spare gates on the tree (``4_cts.log``);
+       ``make check-spares``
    * - U2
      - serious
      - One tie cell for all 31 tied inputs of an island breaks the
        Liberty's default fanout limit of 8, and repair cannot split a
        ``dont_touch`` tie.
      - Five ties an island, none with more than eight inputs.
-     - release-i: sign-off's electrical check; ``make check-spares``
+     - release-j: sign-off's electrical check; ``make check-spares``
        counts the inputs on every tie
    * - U3
      - serious
@@ -296,7 +300,8 @@ Release 1.2
        wiring, and splices their wires back. The DEF of the change differs
        from the base's only in those nets (``scripts/metal_diff.py``), and
        the trunk-layer check and the open-net repair stay in the stage.
-     - metal-a on release-g; rehearsal-a on release-i's final database
+     - metal-a on release-g; rehearsal-a on release-i's and rehearsal-b
+       on release-j's final database
    * - U4
      - serious
      - A rehearsal change that is a constant in every mode has no timed
@@ -305,7 +310,8 @@ Release 1.2
        least-slack group through spare gates of two islands about 200 um
        apart, with the flip-flop's clock gate enabled. The path is timed
        in func and equivalence against the unchanged RTL must pass.
-     - rehearsal-a, its own sign-off configuration with ``[frozen]``
+     - rehearsal-a and rehearsal-b, its own sign-off configuration with
+       ``[frozen]``
    * - U5
      - serious
      - Free-running spare flip-flops, each with a leaf of its own, cost
@@ -314,7 +320,7 @@ Release 1.2
        func. Both enables of the gate are on ``scan_en``, because OpenSTA
        takes the gated clock as CLK and GATE alone and would leave a gate
        whose enable is tied low unclocked in shift mode as well.
-     - release-i: power by group against release-g, spares apart
+     - release-j: power by group against release-g, spares apart
        (``build/power_groups.txt``)
    * - U6
      - minor
@@ -323,11 +329,12 @@ Release 1.2
      - The +0.15 ns target stays as the base's floor, and the island
        report gives every register group's slack, so that a change near
        the worst paths takes nearer spares.
-     - release-i island report (``groups.csv``), runs/release-1.2.rst
+     - release-j island report (``groups.csv``), runs/release-1.2.rst
    * - U7
      - minor
      - With ``buf_4`` alone, a 0.1 to 0.2 ns hold miss from a change takes
        buffers from several islands.
      - One ``dlygate4sd3_1`` an island.
-     - rehearsal-a: hold of the changed path at the fast corner
+     - rehearsal-a and rehearsal-b: hold of the changed path at the fast
+       corner
 

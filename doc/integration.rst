@@ -8,8 +8,9 @@ it with the Liberty models or with the netlist and SPEF. What the ports do is
 given in the Cannonball-TDU interface manual.
 
 Every figure below names the run it comes from. The layout is that of
-release 1.1, run release-g at commit f1b8227, whose whole sign-off run ended
-SIGNOFF PASS.
+release 1.2, run release-j at commit 4228938, whose whole sign-off run ended
+SIGNOFF PASS. Figures that name release-g come from release 1.1, whose
+outline, pins and power grid release 1.2 keeps.
 
 Outline
 -------
@@ -56,11 +57,12 @@ VSS   TopMetal1 37     2.2        44.34         2765.94      75.6       25.83 to
 ===== ========= ====== ========== ============= ============ ========== ====================
 
 The x positions are strap centres, from the LEF abstract of route-s6b. The
-power-grid stage has not changed since, so release-g has the same straps.
+power-grid stage has not changed since, so release-g and release-j have
+the same straps.
 
-The drop analysis of release-g assumed horizontal TopMetal2 straps every
-100 um from y = 50 um to y = 1850 um, feeding every TopMetal1 strap that
-they cross. That gives 19 feed points on each strap and 703 on each net.
+The drop analyses of release-g and release-j assumed horizontal TopMetal2
+straps every 100 um from y = 50 um to y = 1850 um, feeding every TopMetal1
+strap that they cross. That gives 19 feed points on each strap and 703 on each net.
 ``make power-sources`` writes these points from the power grid. A SoC grid
 with another pitch or offset, or with fewer crossings on each net, changes
 the feed points, and the drop must then be analysed again with them.
@@ -68,8 +70,8 @@ the feed points, and the drop must then be analysed again with them.
 =================================== ========================= ===========
 Figure                              Value                     Run
 =================================== ========================= ===========
-Power, workload at the slow corner  20.0 mW                   release-g
-Static drop, worse rail             0.156% (1.69 mV)          release-g
+Power, workload at the slow corner  20.35 mW                  release-j
+Static drop, worse rail             0.143% (1.54 mV)          release-j
 Static drop limit                   3% of 1.08 V (32.4 mV)
 =================================== ========================= ===========
 
@@ -81,15 +83,16 @@ Clock
 
 ``clk`` comes from the SoC clock root and must be driven by a buffer of at
 least ``sg13g2_buf_8`` strength, which is the driver the SDC assumes. Inside,
-an ``sg13g2_buf_16`` at the pin drives the block's own tree down to 5,279
-register and 8 SRAM clock pins. The clock gates open while ``scan_en`` is 1.
+an ``sg13g2_buf_16`` at the pin drives the block's own tree down to 5,282
+register and 8 SRAM clock pins, and through 55 spare clock gates to the
+spare flip-flops. The clock gates open while ``scan_en`` is 1.
 
 ================================================ ========= ====== ===========
 Figure                                           Value     Limit  Run
 ================================================ ========= ====== ===========
-Insertion delay, slow corner, extracted at +12%  1.987 ns  2.7 ns release-g
-Skew, slow corner, extracted at +12%             0.392 ns  0.6 ns release-g
-Clock-pin slew, typical corner                   67 ps     150 ps release-g
+Insertion delay, slow corner, extracted at +12%  1.930 ns  2.7 ns release-j
+Skew, slow corner, extracted at +12%             0.449 ns  0.6 ns release-j
+Clock-pin slew, typical corner                   73 ps     150 ps release-j
 ================================================ ========= ====== ===========
 
 Reset
@@ -148,15 +151,15 @@ The scan ports are quiet in the functional mode, and a quarter of the period
 is left to the test controller on each side. The functional ports keep their
 budgets while shifting.
 
-Worst slacks of release-g's sign-off run on these constraints:
+Worst slacks of release-j's sign-off run on these constraints:
 
 ====== =========== =========== =========== ===========
 Corner Setup, func Hold, func  Setup,      Hold, shift
                                shift
 ====== =========== =========== =========== ===========
-slow   +0.018 ns   +0.246 ns   +9.388 ns   +0.246 ns
-typ    +2.725 ns   +0.123 ns   +9.511 ns   +0.123 ns
-fast   +3.266 ns   +0.044 ns   +9.578 ns   +0.044 ns
+slow   +0.150 ns   +0.260 ns   +9.399 ns   +0.259 ns
+typ    +2.851 ns   +0.145 ns   +9.516 ns   +0.144 ns
+fast   +3.312 ns   +0.080 ns   +9.581 ns   +0.079 ns
 ====== =========== =========== =========== ===========
 
 The Liberty models hold the port arcs only. They were written without the SDC's driving cells, so
@@ -177,19 +180,20 @@ inactive inside the block and are not brought out.
 ===== ============== =============== ==========
 Chain Input          Output          Flip-flops
 ===== ============== =============== ==========
-0     ``scan_in[0]`` ``scan_out[0]`` 660
-1     ``scan_in[1]`` ``scan_out[1]`` 660
-2     ``scan_in[2]`` ``scan_out[2]`` 660
-3     ``scan_in[3]`` ``scan_out[3]`` 660
-4     ``scan_in[4]`` ``scan_out[4]`` 660
-5     ``scan_in[5]`` ``scan_out[5]`` 660
-6     ``scan_in[6]`` ``scan_out[6]`` 660
-7     ``scan_in[7]`` ``scan_out[7]`` 659
+0     ``scan_in[0]`` ``scan_out[0]`` 668
+1     ``scan_in[1]`` ``scan_out[1]`` 668
+2     ``scan_in[2]`` ``scan_out[2]`` 668
+3     ``scan_in[3]`` ``scan_out[3]`` 668
+4     ``scan_in[4]`` ``scan_out[4]`` 668
+5     ``scan_in[5]`` ``scan_out[5]`` 668
+6     ``scan_in[6]`` ``scan_out[6]`` 668
+7     ``scan_in[7]`` ``scan_out[7]`` 661
 ===== ============== =============== ==========
 
-The lengths are those of release-g, 5,279 flip-flops in all with the
-register clones. Every chain shifts through exactly its length with
-``rst_n`` low and high (release-g, ``make check-scan-shift``).
+The lengths are those of release-j, 5,337 flip-flops in all with the
+register clones and the 55 spare flip-flops. Every chain shifts through
+exactly its length with ``rst_n`` low and high (release-j, ``make
+check-scan-shift``).
 
 Spare cells
 -----------
@@ -225,9 +229,9 @@ Left to the chip
 ----------------
 
 - Metal fill. The block holds filler cells only and no metal fill, and the
-  metal density rules were not checked in release-g.
+  metal density rules were not checked in release-j.
 - The SRAM layouts. The kit's DRC deck treated the SRAMs as black boxes in
-  release-g.
+  release-j.
 - The whole TopMetal2 layer, with the supply grid described under Power.
 - The drop in the SoC grid, on top of the block's own.
 
@@ -237,8 +241,8 @@ Hand-off files
 ``make views`` writes the hand-off files into ``build/views`` (``VIEWS_DIR``
 selects another folder), and ``make views-check`` reads them back in a fresh
 session for each corner and mode and fails on a missing file or a failed
-read. The views of release-g pass this check, with the slacks of its
-sign-off run to within 5 ps.
+read. The views of release-j pass this check, with the slacks of its
+sign-off run to within 3 ps.
 
 ========================== =============================================================
 File                       Contents

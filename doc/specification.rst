@@ -335,24 +335,28 @@ and release 1.1 aims at 2.5 ns and 0.45 ns after detailed routing, before
 the ECO stage.
 
 The trees of release-e (release 1.0, balanced on the platform's signal
-figure, trunk on Metal2 and Metal3) and release-g (release 1.1, this tree
-stage), over 5,280 and 5,279 register and 8 SRAM clock pins at the slow
-corner (``scripts/clock_tree.tcl``):
+figure, trunk on Metal2 and Metal3), release-g (release 1.1, this tree
+stage) and release-j (release 1.2, with the spare clock gates on leaves),
+over 5,280, 5,279 and 5,282 register and 8 SRAM clock pins at the slow
+corner, the spare flip-flops left out (``scripts/clock_tree.tcl``):
 
-=================================== ============ ============
-Figure                              release-e    release-g
-=================================== ============ ============
-Balancing chain buffers             463          286
-Clock buffers and inverters, final  1,710        1,225
-Clock gates                         140          140
-Skew, tree stage, estimates         0.269 ns     0.291 ns
-Insertion delay, tree stage         2.619 ns     2.085 ns
-Skew, routed, extracted             0.893 ns     0.402 ns
-Insertion delay, routed, extracted  2.365 ns     1.995 ns
-Leaves delayed by the ECO stage     307          0
-Skew after the ECO stage            0.512 ns     0.392 ns
-Insertion delay after the ECO stage 2.365 ns     1.987 ns
-=================================== ============ ============
+=================================== ============ ============ ============
+Figure                              release-e    release-g    release-j
+=================================== ============ ============ ============
+Balancing chain buffers             463          286          174
+Clock buffers and inverters, final  1,710        1,225        1,120
+Clock gates                         140          140          195
+Skew, tree stage, estimates         0.269 ns     0.291 ns     0.293 ns
+Insertion delay, tree stage         2.619 ns     2.085 ns     2.018 ns
+Skew, routed, extracted             0.893 ns     0.402 ns     0.441 ns
+Insertion delay, routed, extracted  2.365 ns     1.995 ns     1.923 ns
+Leaves delayed by the ECO stage     307          0            0
+Skew after the ECO stage            0.512 ns     0.392 ns     0.449 ns
+Insertion delay after the ECO stage 2.365 ns     1.987 ns     1.930 ns
+=================================== ============ ============ ============
+
+The 195 clock gates of release-j are the design's 140 and the 55 spare
+gates.
 
 Release-g's stages up to detailed routing are those of release-f, its
 first clean run, whose ECO stage left one trunk net open
@@ -646,8 +650,8 @@ other crossings changes the feed points and needs the analysis again.
 ================================== =================== ===========
 Figure                             Value               Run
 ================================== =================== ===========
-Power, workload, slow corner       20.0 mW             release-g
-Static drop, worse rail            0.156% (1.69 mV)    release-g
+Power, workload, slow corner       20.35 mW            release-j
+Static drop, worse rail            0.143% (1.54 mV)    release-j
 ================================== =================== ===========
 
 Release-e draws about half of the plan's lower bound, and most of the
@@ -674,21 +678,25 @@ clock, 5.58 mW in the 698 tree buffers that pass every edge and 6.13 mW in
 the 1,348 registers on the ungated clock. The power check divides the total
 as follows:
 
-================================== ============ ============
-Group                              release-e    release-g
-================================== ============ ============
-Clock network, buffers and gates   6.26 mW      5.94 mW
-Registers                          7.13 mW      7.17 mW
-Combinational cells                5.31 mW      4.93 mW
-SRAMs                              1.96 mW      1.96 mW
-Total, with leakage                20.66 mW     20.00 mW
-Cell area                          736,750 um2  711,515 um2
-================================== ============ ============
+================================== ============ ============ ============
+Group                              release-e    release-g    release-j
+================================== ============ ============ ============
+Clock network, buffers and gates   6.26 mW      5.94 mW      5.98 mW
+Registers                          7.13 mW      7.17 mW      7.20 mW
+Combinational cells                5.31 mW      4.93 mW      5.22 mW
+SRAMs                              1.96 mW      1.96 mW      1.96 mW
+Total, with leakage                20.66 mW     20.00 mW     20.35 mW
+Cell area                          736,750 um2  711,515 um2  731,684 um2
+================================== ============ ============ ============
 
 Release 1.1 (release-g) saves its 0.66 mW in the clock network (177 fewer
 balancing buffers and no delayed leaves) and in combinational cells (346
 fewer setup buffers placed on the global routes). The buffers that each
 repair step added in both releases are listed in runs/release-1.1.rst.
+Release 1.2 (release-j) adds the spares (0.066 mW), stronger repeaters on
+chained long wires and the capture registers at the pins, and draws
+0.35 mW more than release 1.1, within release 1.0's total
+(runs/release-1.2.rst).
 
 Interfaces and timing budgets
 -----------------------------

@@ -423,7 +423,7 @@ figure.
      - release-1.2.rst
    * - release-i
      - 06b9b3f, brought forward to 2dc6b24 while routing
-     - release 1.2: make signoff from a clean clone with chained repeaters made buf_4; pre-ECO skew 0.429 ns; SIGNOFF PASS, 29 pass; own checks pass but the capture check (20 of 512 over 30 um); hold and power targets missed
+     - first signed-off run of release 1.2, since superseded by release-j: make signoff from a clean clone with chained repeaters made buf_4; pre-ECO skew 0.429 ns; SIGNOFF PASS, 29 pass; own checks pass but the capture check (20 of 512 over 30 um); hold and power targets missed
      - 0.190
      - 0.000
      - 0.029
@@ -501,6 +501,36 @@ figure.
      - -
      - -
      - release-1.2.rst
+   * - release-j-6
+     - 436af84 from global placement; ECO stage again at e020dce
+     - sixth start: capture, taps and hold targets met; first ECO stage stopped (its clock guards counted the spare flip-flops and delayed 8 leaves); with the guards mended, SIGNOFF FAIL with 28 passed on electrical, A_DIN[17] of banks 0 and 1 at 0.602 ns against 0.595
+     - 0.150
+     - 0.000
+     - 0.079
+     - 0
+     - 0
+     - 731,660
+     - release-1.2.rst
+   * - release-j
+     - 4228938, electrical stage and after in a copy of release-j-6's build
+     - release 1.2: make signoff resumed at the new electrical stage (one buf_8 made buf_16, 2 nets routed again), SIGNOFF PASS with 29 pass and every own check passing; hold, power and capture targets met, setup +0.150 ns at its target
+     - 0.150
+     - 0.000
+     - 0.079
+     - 0
+     - 0
+     - 731,684
+     - release-1.2.rst
+   * - rehearsal-b
+     - eco/rehearsal.tcl on release-j
+     - metal-only change timed in func through spares of islands 13 and 0, 224 um apart: 9 nets rerouted, SIGNOFF PASS with 30 checks under [frozen], no cell added, moved or resized
+     - 0.150
+     - 0.000
+     - 0.079
+     - 0
+     - 0
+     - 731,684
+     - rehearsal-b.rst
 
 Probes beside the runs
 ----------------------
@@ -514,6 +544,8 @@ release-f and release-g, with the SRAM pin diodes, it found no gate over
 44 s, it passed with two gate shapes over 200, both at 219.3 against the
 probe's limit of 220, at (2437.2, 1445.3) and (2437.2, 1447.1) um, inside
 the outline of an SRAM of the east strip, so gates of its input circuitry.
+On the GDS of release-j-6 and of release-j, on one thread in about 17 min
+each, it found no gate over 200.
 
 ``scripts/clock_trace.tcl`` traced every clock sink of release-e through the
 tree stage's database on placement estimates and through the routed

@@ -1,31 +1,31 @@
 name,figure,value
 tdu,bench_latency_cycles,10
 tdu,bench_slice_pair_cycles,8196
-tdu,cell_area_um2,737991
+tdu,cell_area_um2,731684
 tdu,core_area_um2,5.25135e+06
 tdu,die_area_um2,5.49777e+06
 tdu,excepted_endpoints,6
 tdu,exceptions,6
-tdu,hold_slack_ns,0.029254
+tdu,hold_slack_ns,0.079331
 tdu,max_delays_ns,9.708
 tdu,period_ns,9.708
-tdu,power_mw,20.7253
-tdu,setup_slack_ns,0.190454
+tdu,power_mw,20.3509
+tdu,setup_slack_ns,0.15003
 tdu,synth_cells,38665
-tdu,timed_endpoints,23464
-tdu,wire_length_um,3.17839e+06
+tdu,timed_endpoints,23467
+tdu,wire_length_um,3.15472e+06
 rehearsal,bench_latency_cycles,10
 rehearsal,bench_slice_pair_cycles,8196
-rehearsal,cell_area_um2,737991
+rehearsal,cell_area_um2,731684
 rehearsal,core_area_um2,5.25135e+06
 rehearsal,die_area_um2,5.49777e+06
 rehearsal,excepted_endpoints,6
 rehearsal,exceptions,6
-rehearsal,hold_slack_ns,0.029254
+rehearsal,hold_slack_ns,0.079334
 rehearsal,max_delays_ns,9.708
 rehearsal,period_ns,9.708
-rehearsal,power_mw,20.7406
-rehearsal,setup_slack_ns,0.190455
+rehearsal,power_mw,20.3676
+rehearsal,setup_slack_ns,0.149748
 rehearsal,synth_cells,38665
-rehearsal,timed_endpoints,23468
-rehearsal,wire_length_um,3.17883e+06
+rehearsal,timed_endpoints,23471
+rehearsal,wire_length_um,3.15518e+06

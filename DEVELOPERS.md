@@ -27,8 +27,10 @@ and thread count, and every figure against the previous release; the new
 more than 2% is listed with its reason.
 
 Release 1.0 is commit 335463b, release 1.1 is commit f1b8227 and release
-1.2 is commit 2dc6b24. Checking one out and running the steps above
-rebuilds it; later commits do not change what those commits build.
+1.2 is commit 4228938 (run release-j; release-i, an earlier signed-off run
+of release 1.2 that missed three targets, is commit 2dc6b24). Checking one
+out and running the steps above rebuilds it, on 8 threads as the releases
+were run; later commits do not change what those commits build.
 
 A metal-only change on a release is built on that release's build folder
 (`make metal-eco CHANGE=eco/NAME.tcl`, below) and signed off with its own

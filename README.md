@@ -10,47 +10,59 @@ eight 1024x64 SRAMs.
 
 ![routed tdu](runs/route.png)
 
-The picture is release 1.2, the routed design of run release-i
+The picture is release 1.2, the routed design of run release-j
 (`make route-image`): the two SRAM strips at the west and east edges with
 their channels, the logic between them and the wires that cross from the
-channels to the centre, with the 57 spare islands highlighted in magenta.
+channels to the centre, with the 55 spare islands highlighted in magenta.
 
 ## Status
 
-Release 1.2 is run release-i: one `make signoff` from a clean clone of
-commit 06b9b3f, brought forward to 2dc6b24 during its detailed routing (the
-commits between change the own checks, the island report that the views
-stage runs, the rehearsal change and the documents, and no stage had read
-them yet), with build/ a link to a new, empty folder, on 8 threads. Its
-whole sign-off run ended in SIGNOFF PASS at `tdu` with 29 checks passed,
+Release 1.2 is run release-j: `make signoff` from a clean clone with build/
+a link to a new, empty folder, on 8 threads. Its first five starts stopped
+before the ECO stage (runs/README.rst); the sixth, commit 436af84, ran from
+the placement repair on in the same build, with the stages before it kept
+since their inputs had not changed. Its first ECO stage counted the spare
+flip-flops in its clock guards; the stage was run again from the routed
+database at e020dce, and sign-off then failed on two SRAM pins' slew by
+7 ps (0.602 against 0.595 ns), so the new electrical stage after the ECO
+(commit 4228938) sized their driver up and routed its two nets again, and
+the stages after it ran again in a copy of that build. That last run's
+whole sign-off ended in SIGNOFF PASS at `tdu` with 29 checks passed,
 writing runs/signoff.csv with `--record` (runs/release-1.2.rst), and
-`signoff run signoff/tdu.toml --release` then passed on the same build with
-30 checks in 15 min, the record 17 of 17. The pending list is empty. Every
-project check passes on the same layout and fails on its bad input, except
-the capture check, which fails on 20 of the 512 capture flip-flops. What
-release 1.2 misses, with its best figure and what limits it:
+`signoff run signoff/tdu.toml --release` then passed with 30 checks in 14 min, the record 17 of 17 on the same build.
+The pending list is empty. Every project check passes on the same layout
+and fails on its bad input. The three targets that release-i missed are
+met at the second attempt:
 
-- Hold at the fast corner is +0.029 ns against the +0.04 ns target (release
-  1.1: +0.044 ns), on `scan_in[5]` into the first flip-flop of its chain in
-  func; the ECO stage repairs hold to +0.04 ns on its estimates, and 11 ps
-  were lost to extraction. One attempt.
-- Power is 20.73 mW against the target of staying below release 1.0's
-  20.66 mW (release 1.1: 20.00 mW); the clock network takes 6.34 mW
-  against 5.94, the spares 0.071 mW (0.34%), and the 1,381 repeaters made
-  `buf_4` the rest. One attempt.
-- 20 of the 512 capture flip-flops lie 30 to 49.8 um from their pin, the
-  outermost bits at the channel mouths, which the placement stage's
-  detailed placement moved out of the mouths' half-density blockages
-  (release 1.1: 204 over 30 um, up to 1,801 um). One attempt.
+- Hold at the fast corner +0.079 ns against +0.04 ns (release-i +0.029 ns):
+  the ECO stage now reads its SDC after extraction, so that its port
+  budgets take sign-off's reference register, and repairs hold with a
+  margin of 0.08 ns (runs/eco-b.rst).
+- Power 20.35 mW, below release 1.0's 20.66 mW (release-i 20.73 mW); the
+  spare clock gates now join the leaves of the registers around them
+  instead of taps of their own (45 taps and 174 balancing buffers against
+  49 and 272).
+- All 512 capture flip-flops within 30 um of their pin (15.78 um at
+  most, release-i 20 at up to 49.8 um): the channel mouths' half-density
+  blockages start clear of the capture rows, and the placement stage holds
+  the capture registers while it legalises.
 
-Release-h, the first clean run of release 1.2 (commit f97245a), failed
-sign-off on setup at -0.023 ns before the repeater change. A metal-only
-change rehearsed on release-i's final database (a register of the
-least-slack group through spare gates of two islands 229 um apart into a
-spare flip-flop, enabled) ended in SIGNOFF PASS with 30 checks under
-`[frozen]` (`base_layers`, `pins`, `outline`, `clock_tree`), 9 nets
-rerouted and no cell added, moved or resized; its first island pair failed
-because a spare's pin lay under another net's wire (runs/rehearsal-a.rst).
+Setup is +0.150 ns (+0.15003) against the +0.15 ns target; the ECO
+stage's margin of 0.3 ns was set from a loss of 0.125 ns between its
+repair estimate and its extraction, and this run lost 0.153 ns, so it ends
+at the target's edge. A metal-only change rehearsed on release-j's final
+database ended in SIGNOFF PASS with 30 checks under `[frozen]`, 9 nets
+rerouted and no cell added, removed, resized or moved, at the first island
+pair that it picked; the design's worst setup slack fell by 0.3 ps with
+it, to +0.1498 ns (runs/rehearsal-b.rst). On release-i's database
+(runs/rehearsal-a.rst) it passed once an island whose spare pin lay under
+another net's wire was left out.
+
+Release-i (commit 2dc6b24), the first signed-off run of release 1.2, stays
+recorded in runs/release-1.2.rst: SIGNOFF PASS with 29 checks, `--release`
+30, but hold +0.029 ns, power 20.73 mW and 20 capture flip-flops over
+30 um. Release-h (f97245a) failed sign-off on setup at -0.023 ns before
+the repeater change.
 
 Release 1.1 is run release-g at commit f1b8227 (SIGNOFF PASS with 29
 checks, `--release` with 30; runs/release-1.1.rst). It changed the flow
@@ -89,30 +101,39 @@ commit builds. Release 1.1 rebuilds from commit f1b8227 in the same way.
 Release 1.2 changes the flow and the placement; the RTL, the outline, the
 pins, the SRAM places and the locked testbench and vectors stay. What changed:
 
-- Spare cells: 57 islands of a fixed mix (two rows of 43 um with nand2,
+- Spare cells: 55 islands of a fixed mix (two rows of 43 um with nand2,
   nor2, nand3, nor3, a21oi, o21ai, xor2, xnor2, mux2, inv_2, buf_4, a delay
   cell, a scan flip-flop behind its own clock gate, two diodes and five
   ties), chosen after global placement so that every register has an
-  island within 140 um, 2.8% of the cell area at placement. The island
+  island within 140 um, 2.7% of the cell area at placement. The island
   report (`make check-spares`) fails above 200 um to the nearest free spare
   of any kind, on a spare with the wrong `dont_touch` or master, and on a
   tie with more than eight inputs; it runs in CI at global placement and
   fails on a layout without spares. The spare flip-flops are on the chains,
-  and their clock gates' enables are on `scan_en` (OpenSTA ignores the test
-  enable, so a tied-low enable would leave them untimed in shift mode).
+  each between the two chain neighbours nearest to it, and their clock
+  gates sit on the leaves of the registers around them, with both enables
+  on `scan_en` (OpenSTA ignores the test enable, so a tied-low enable would
+  leave them untimed in shift mode).
 - The 512 bank capture flip-flops are held beside their `A_DOUT` pins
-  through global placement (`make check-capture`, 30 um; release-g had 204
-  of them farther than 30 um and up to 1,801 um away).
+  through global placement and the placement stage's legalisation, and the
+  channel mouths' half-density blockages start clear of their rows
+  (`make check-capture`, 30 um; release-g had 204 of them farther than
+  30 um and up to 1,801 um away).
 - The ECO stage routes its changed nets on a full global route: the
   incremental window of a fresh session updated nothing, left 36 of 85 nets
   with stale or box guides and started detailed routing from 1,074
   violations. On release-g's routed database the first pass now starts
   from 810 and the stage ends at +0.081 ns instead of -0.023 ns, a loss of
   0.125 ns from its repair estimate instead of 0.229 ns; the ECO margin is
-  0.3 ns, 0.15 ns kept for a change plus that loss (runs/eco-a.rst). The
-  trunk centre net's open after the ECO stage is traced to the router
-  reading the double-width trunk wires at default width in a new session;
-  the repair of open nets stays.
+  0.3 ns, 0.15 ns kept for a change plus that loss (runs/eco-a.rst). It
+  reads its SDC after extraction and repairs hold with a margin of 0.08 ns
+  (runs/eco-b.rst), and its clock guards leave out the idle spare
+  flip-flops. The trunk centre net's open after the ECO stage is traced to
+  the router reading the double-width trunk wires at default width in a
+  new session; the repair of open nets stays.
+- An electrical stage after the ECO sizes up, in place, the driver of each
+  pin still over its slew or load limit on the extracted wires and routes
+  its nets again; it stops when no buffer of the kit mends a miss.
 - A metal-only change stage, `make metal-eco CHANGE=eco/NAME.tcl`, that
   reconnects pins only, routes the changed nets in a scratch session with
   every other net held as special wiring and splices them back
@@ -145,56 +166,62 @@ Known weaknesses, as they stand:
   read 200.8 to 206.8 against the antenna rule's 200 when a diode that
   only a higher metal joins gets no credit (`make check-antenna-strict`).
   Release 1.1 addresses all four.
-- Setup ends at +0.018 ns and hold at +0.044 ns, below release 1.0's
-  +0.171 and +0.058 ns. The worst setup path, an SRAM read of bank 6, lost
-  0.19 ns between the ECO stage's repair on estimates and its final
-  extraction, against an ECO margin of 0.2 ns (0.3 ns in release 1.0); on
-  release-f's global routes 5% of the endpoints lost more than 75 ps once
-  routed, more than the 0.05 ns margin of that repair
-  (runs/wire_correlation.rst). Fewer balancing chains left more hold to
-  repair after the tree (226 buffers against 90).
+- The ECO stage's setup margin of 0.3 ns rests on a loss of 0.125 ns
+  between its repair estimate and its extraction (release-g); release-i
+  lost 0.119 ns and release-j 0.153 ns, which leaves release-j's setup at
+  the +0.15 ns target's edge. Pre-ECO skew, 0.441 ns, is likewise within
+  9 ps of its 0.45 ns target.
+- A design net's wire can lie over a spare's pin, and the metal-only stage
+  then cannot reach that spare without moving the wire (rehearsal-a's
+  first island pair). The islands are not kept clear of other nets'
+  wiring, and the island report does not say which spares are reachable.
+- Detailed routing spends most of its time at one spot, the pins of bank
+  7 at the east strip's lower channel mouth, in single-threaded passes
+  of up to 21 minutes (release-i and release-j alike).
 - The fitted placement figures still differ from extraction net by net
   (long clock nets' wire delay at a median of 0.68 to 0.75 times
-  extraction), so the routed tree spreads 0.402 ns where the tree stage
-  balanced it to 0.270 ns on estimates.
-- The ECO stage's detailed routing, in a session of its own, rips up the
-  trunk's centre net with its double-width rule and leaves a pin open
-  (release-f); the stage's repair of open nets routes it again (release-g),
-  but why the router does so is not known.
+  extraction), so the routed tree spreads more than the tree stage
+  balanced it to on estimates.
+- The ECO stage's detailed routing, in a session of its own, reads the
+  double-width trunk wires at default width, marks a spacing fault on the
+  trunk's centre net and reroutes it, leaving a pin open; the stage's
+  repair of open nets routes it again (release-g to release-j). Destroying
+  the trunk wires before that routing kept the net whole in one trial, but
+  the stage does not do so.
 
-The figures below are from the runs named in each row; release-i is
+The figures below are from the runs named in each row; release-j is
 release 1.2, and rows measured on it give release 1.1's value (release-g)
 beside.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice-pair cycles (bench workload) | at most 8,200 | 8,196 | bench `test=workload` | 1b11c0f |
-| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-i, `make check-latency` | 2dc6b24 |
+| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-j, `make check-latency` | 4228938 |
 | Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,586 cells without buffers and ties, 38,665 with them, and 8 SRAMs | release-g, sign-off's size check | f1b8227 |
 | SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-g | f1b8227 |
 | Starting utilization | 52% | 51.97% | release-g | f1b8227 |
 | Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-g | f1b8227 |
 | Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.031 ns, TNS -0.106 ns (release 1.0: -0.011, -0.075 ns) | release-g | f1b8227 |
 | Global route | no overflow | none | release-g | f1b8227 |
-| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.544 ns (+0.569, +0.734, +0.190 ns), extracted (release 1.1: 0.709 ns) | release-i | 2dc6b24 |
-| Setup, routed, every corner and mode | at least +0.15 ns (release 1.2) | +0.190 ns, func at the slow corner (release 1.1: +0.018 ns) | release-i | 2dc6b24 |
-| Hold, routed, every corner and mode | at least +0.04 ns at the fast corner (release 1.2) | +0.029 ns at the fast corner, missed (release 1.1: +0.044 ns) | release-i | 2dc6b24 |
-| Clock insertion delay and skew, after the ECO stage | 2.7 ns and 0.6 ns | 1.925 ns and 0.430 ns, extracted (release 1.1: 1.987 and 0.392 ns) | release-i, `make check-clock-tree` | 2dc6b24 |
-| Clock insertion delay and skew, before the ECO stage | 2.5 ns and 0.45 ns | 1.925 ns and 0.429 ns, extracted, no leaf delayed and no SRAM clock buffer added (release 1.1: 1.995 and 0.402 ns) | release-i | 2dc6b24 |
-| Clock buffers and inverters | fewer than release 1.0 | 1,225 (release 1.0: 1,710) | release-g | f1b8227 |
-| DRC and LVS, kit decks | clean | both pass, spares included, DRC 32 minutes | release-i | 2dc6b24 |
-| Power, workload at the slow corner | below release 1.0's 20.66 mW | 20.73 mW, missed; clock network 6.34 mW, spares 0.071 mW (release 1.1: 20.00 and 5.94 mW) | release-i, `build/power_groups.txt` | 2dc6b24 |
-| Static IR drop | 3% per rail | 0.166% (1.80 mV) on the worse rail (release 1.1: 0.156%) | release-i | 2dc6b24 |
+| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.596 ns (+0.577, +0.746, +0.150 ns), extracted (release 1.1: 0.709 ns) | release-j | 4228938 |
+| Setup, routed, every corner and mode | at least +0.15 ns (release 1.2) | +0.150 ns, func at the slow corner (release 1.1: +0.018 ns) | release-j | 4228938 |
+| Hold, routed, every corner and mode | at least +0.04 ns at the fast corner (release 1.2) | +0.079 ns at the fast corner, shift mode (release 1.1: +0.044 ns; release-i +0.029 ns) | release-j | 4228938 |
+| Clock insertion delay and skew, after the ECO stage | 2.7 ns and 0.6 ns | 1.930 ns and 0.449 ns, extracted (release 1.1: 1.987 and 0.392 ns) | release-j, `make check-clock-tree` | 4228938 |
+| Clock insertion delay and skew, before the ECO stage | 2.5 ns and 0.45 ns | 1.923 ns and 0.441 ns, extracted, no leaf delayed and no SRAM clock buffer added (release 1.1: 1.995 and 0.402 ns) | release-j | 4228938 |
+| Clock buffers and inverters | fewer than release 1.0 | 1,120 (release 1.0: 1,710; release 1.1: 1,225) | release-j, `make check-clock-tree` | 4228938 |
+| DRC and LVS, kit decks | clean | both pass, spares included, DRC 41 minutes | release-j | 4228938 |
+| Power, workload at the slow corner | below release 1.0's 20.66 mW | 20.35 mW; clock network 5.98 mW, spares 0.066 mW (release 1.1: 20.00 and 5.94 mW; release-i 20.73 mW) | release-j, `build/power_groups.txt` | 4228938 |
+| Static IR drop | 3% per rail | 0.143% on the worse rail (release 1.1: 0.156%) | release-j | 4228938 |
 | Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs pass, lines 100% (909 of 909), branches 100% (287 of 287), mutants 30 of 30 and 20 of 20 caught, none surviving | release-e | 335463b |
-| Scan chains | 8 chains of at most 800 | 8 chains (seven of 668, one of 662, the 57 spare flip-flops on them), shift passes on the final database | release-i, `make check-scan-shift` | 2dc6b24 |
-| TopMetal2 | nothing drawn | no shape in the GDS | release-i | 2dc6b24 |
-| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 70 ps at the typical corner (release 1.1: 67 ps) | release-i | 2dc6b24 |
-| Antenna, diodes credited only below the layer checked | ratio 200 | no gate over 200 (the deck reports only gates over the ratio; release 1.0: three SRAM data-pin gates at 200.8 to 206.8) | release-g, `make check-antenna-strict` | f1b8227 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30, record 17 of 17 | release-i | 2dc6b24 |
-| Metal-only change on the base | SIGNOFF PASS under `[frozen]` | SIGNOFF PASS, 30 checks; 9 nets rerouted, no cell added, moved or resized | rehearsal-a | 2dc6b24 and eco/rehearsal_b.tcl |
-| Spare islands | every register within 200 um of a free spare of each kind | 57 islands, 1,368 cells, 17,375 um2 (2.41% of the final cell area); worst 176.6 um (nand2) | release-i, `make check-spares` | 2dc6b24 |
-| Capture flip-flops | within 30 um of their `A_DOUT` pin | 492 of 512; the other 20 at 30 to 49.8 um, missed; median 12.7 um; no buffer between pin and register; read setup at least +1.198 ns, next stage at least +0.489 ns (release 1.1: 204 over 30 um, up to 1,801 um, six buffers, +0.018 ns) | release-i, `make check-capture` | 2dc6b24 |
-| Trunk nets on Metal4 to TopMetal1 | at least 90% | 98.9 to 99.8% | release-i | 2dc6b24 |
+| Scan chains | 8 chains of at most 800 | 8 chains (seven of 668, one of 661, the 55 spare flip-flops on them), shift passes on the final database | release-j, `make check-scan-shift` | 4228938 |
+| TopMetal2 | nothing drawn | no shape in the GDS | release-j | 4228938 |
+| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 73 ps at the typical corner (release 1.1: 67 ps) | release-j | 4228938 |
+| Antenna, diodes credited only below the layer checked | ratio 200 | no gate over 200 (the deck reports only gates over the ratio; release 1.0: three SRAM data-pin gates at 200.8 to 206.8) | release-j, `make check-antenna-strict` | 4228938 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30, record 17 of 17 | release-j | 4228938 |
+| Metal-only change on the base | SIGNOFF PASS under `[frozen]` | SIGNOFF PASS, 30 checks; 9 nets rerouted, no cell added, moved or resized; the design's worst setup +0.1498 ns after the change against +0.1500 before | rehearsal-b | 4228938 and eco/rehearsal.tcl |
+| Spare islands | every register within 200 um of a free spare of each kind | 55 islands, 1,320 cells, 16,765 um2 (2.29% of the final cell area); worst 183.8 um (nor3) | release-j, `make check-spares` | 4228938 |
+| Capture flip-flops | within 30 um of their `A_DOUT` pin | all 512, at most 15.78 um, median 12.28 um; no buffer between pin and register; read setup at least +1.344 ns, next stage at least +0.289 ns (release 1.1: 204 over 30 um, up to 1,801 um, six buffers; release-i 20 over 30 um) | release-j, `make check-capture` | 4228938 |
+| Trunk nets on Metal4 to TopMetal1 | at least 90% | 98.4 to 99.8% | release-j | 4228938 |
 | CI (`.ci/run`) in a fresh clone | about 20 minutes | 4 min 4 s, test and flow side by side, with two sign-off runs beside it | CI of 7a2ebcc | 7a2ebcc |
 
 The cell counts in the table are sign-off's, on the synthesized netlist:
@@ -237,14 +264,16 @@ case, the early sign-off run and the island report with its fault case.
 CI runs both side by side. `make signoff`
 builds every stage from the sources (synthesis, floorplan, scan, power grid,
 global placement with the register clones, placement repair, clock tree,
-global route and repair, detailed route, ECO, fill and GDS), writes the
+global route and repair, detailed route, ECO, the electrical stage, fill
+and GDS), writes the
 hand-off views into build/views (GDS, LEF abstract, Liberty and SPEF for
 each corner in a session of its own, final netlist, an SDC for each mode),
 reads them back in a fresh session for each corner and mode, and runs the
 whole sign-off with `--record` and the project's own checks beside it on the
 final netlist and the slow corner's SPEF. It took 3 h 30 min on 8 threads in
 release-i, with other runs sharing the machine, and 2 h 22 min in
-release-g. `make own-checks` and `make own-faults` run the project's own
+release-g; release-j's detailed routing alone took 2 h 41 min.
+`make own-checks` and `make own-faults` run the project's own
 checks and show each one failing on its bad input; `make
 check-antenna-strict` is a probe of the final GDS beside them
 (scripts/README.rst). `make metal-eco CHANGE=eco/NAME.tcl` makes a
