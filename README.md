@@ -222,7 +222,7 @@ beside.
 | Spare islands | every register within 200 um of a free spare of each kind | 55 islands, 1,320 cells, 16,765 um2 (2.29% of the final cell area); worst 183.8 um (nor3) | release-j, `make check-spares` | 4228938 |
 | Capture flip-flops | within 30 um of their `A_DOUT` pin | all 512, at most 15.78 um, median 12.28 um; no buffer between pin and register; read setup at least +1.344 ns, next stage at least +0.289 ns (release 1.1: 204 over 30 um, up to 1,801 um, six buffers; release-i 20 over 30 um) | release-j, `make check-capture` | 4228938 |
 | Trunk nets on Metal4 to TopMetal1 | at least 90% | 98.4 to 99.8% | release-j | 4228938 |
-| CI (`.ci/run`) in a fresh clone | about 20 minutes | 4 min 4 s, test and flow side by side, with two sign-off runs beside it | CI of 7a2ebcc | 7a2ebcc |
+| CI (`.ci/run`) in a fresh clone | about 20 minutes | 3 min 58 s, test and flow side by side, empty HOME, machine otherwise idle | CI of 134b487 | 134b487 |
 
 The cell counts in the table are sign-off's, on the synthesized netlist:
 the SRAMs are left out, and the one delay cell counts as a buffer.
