@@ -24,6 +24,7 @@ module tdu #(
 );
 
   logic        rst_ni;
+  logic        rst_sync_ni;
 
   logic [47:0] s0_data;
   logic        s0_pixel;
@@ -96,12 +97,13 @@ module tdu #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .rst_ni(rst_ni)
+    .rst_ni(rst_ni),
+    .rst_sync_ni(rst_sync_ni)
   );
 
   tdu_input input_stage (
     .clk(clk),
-    .rst_ni(rst_ni),
+    .rst_sync_ni(rst_sync_ni),
     .scan_en(scan_en),
     .pix_valid(pix_valid),
     .pix_frame_start(pix_frame_start),
@@ -138,7 +140,7 @@ module tdu #(
 
   tdu_config config_registers (
     .clk(clk),
-    .rst_ni(rst_ni),
+    .rst_sync_ni(rst_sync_ni),
     .scan_en(scan_en),
     .s0_data(s0_data),
     .s0_frame_start(s0_frame_start),
@@ -218,6 +220,7 @@ module tdu #(
   tdu_background background (
     .clk(clk),
     .rst_ni(rst_ni),
+    .rst_sync_ni(rst_sync_ni),
     .scan_en(scan_en),
     .s1_in_window(s1_in_window),
     .s1_learning(s1_learning),

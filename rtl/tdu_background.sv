@@ -1,6 +1,7 @@
 module tdu_background (
   input  logic        clk,
   input  logic        rst_ni,
+  input  logic        rst_sync_ni,
   input  logic        scan_en,
   input  logic        s1_in_window,
   input  logic        s1_learning,
@@ -56,7 +57,7 @@ module tdu_background (
 
     tdu_bank memory (
       .clk(clk),
-      .rst_ni(rst_ni),
+      .rst_sync_ni(rst_sync_ni),
       .scan_en(scan_en),
       .read(bank_read[bank]),
       .write(bank_write[bank]),

@@ -1,6 +1,6 @@
 module tdu_bank (
   input  logic        clk,
-  input  logic        rst_ni,
+  input  logic        rst_sync_ni,
   input  logic        scan_en,
   input  logic        read,
   input  logic        write,
@@ -47,8 +47,8 @@ module tdu_bank (
     .read_data(read_data)
   );
 
-  always_ff @(posedge clk or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_ni) begin
       read_pending <= 1'b0;
       selected <= 1'b0;
     end else begin
@@ -56,6 +56,21 @@ module tdu_bank (
       selected <= read_pending;
     end
   end
+
+  // request check
+  // The request at the memory pins and at its gate is taken at each falling
+  // edge of clk and must be unchanged just before the next rising edge, so
+  // that it moves only at rising edges, also when rst_n falls.
+  logic [76:0] request;
+  logic [76:0] request_at_fall;
+
+  assign request = {scan_en, read, write, read ? read_address : write_address, write_data};
+
+  always @(negedge clk)
+    request_at_fall <= request;
+
+  always @(posedge clk)
+    assert ((read | write | request_at_fall[75] | request_at_fall[74]) !== 1'b1 || request === request_at_fall);
 
   always_ff @(posedge capture_clock) begin
     captured <= read_data;

@@ -1,6 +1,6 @@
 module tdu_config (
   input  logic        clk,
-  input  logic        rst_ni,
+  input  logic        rst_sync_ni,
   input  logic        scan_en,
   input  logic [47:0] s0_data,
   input  logic        s0_frame_start,
@@ -126,107 +126,107 @@ module tdu_config (
 
   // staged settings
   // every gate here also opens during reset, so the reset values load on a
-  // clock edge even in a simulation that starts with rst_ni low
+  // clock edge
   tdu_clock_gate ambient0_gate (
     .clk(clk),
-    .enable((s0_write & (address == AMBIENT0)) | ~rst_ni),
+    .enable((s0_write & (address == AMBIENT0)) | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(ambient0_clock)
   );
 
   tdu_clock_gate ambient1_gate (
     .clk(clk),
-    .enable((s0_write & (address == AMBIENT1)) | ~rst_ni),
+    .enable((s0_write & (address == AMBIENT1)) | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(ambient1_clock)
   );
 
   tdu_clock_gate band_start_gate (
     .clk(clk),
-    .enable((s0_write & (address == BAND_START)) | ~rst_ni),
+    .enable((s0_write & (address == BAND_START)) | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(band_start_clock)
   );
 
   tdu_clock_gate band_width_gate (
     .clk(clk),
-    .enable((s0_write & (address == BAND_WIDTH)) | ~rst_ni),
+    .enable((s0_write & (address == BAND_WIDTH)) | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(band_width_clock)
   );
 
   tdu_clock_gate scale_gate (
     .clk(clk),
-    .enable((s0_write & (address == SCALE)) | ~rst_ni),
+    .enable((s0_write & (address == SCALE)) | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(scale_clock)
   );
 
   tdu_clock_gate offset_gate (
     .clk(clk),
-    .enable((s0_write & (address == OFFSET)) | ~rst_ni),
+    .enable((s0_write & (address == OFFSET)) | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(offset_clock)
   );
 
   tdu_clock_gate initial_deviation_gate (
     .clk(clk),
-    .enable((s0_write & (address == INITIAL_DEVIATION)) | ~rst_ni),
+    .enable((s0_write & (address == INITIAL_DEVIATION)) | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(initial_deviation_clock)
   );
 
-  always_ff @(posedge ambient0_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge ambient0_clock) begin
+    if (!rst_sync_ni)
       ambient0 <= '0;
     else
       ambient0 <= write_data[11:0];
   end
 
-  always_ff @(posedge ambient1_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge ambient1_clock) begin
+    if (!rst_sync_ni)
       ambient1 <= '0;
     else
       ambient1 <= write_data[11:0];
   end
 
-  always_ff @(posedge band_start_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge band_start_clock) begin
+    if (!rst_sync_ni)
       band_start <= '0;
     else
       band_start <= write_data[15:0];
   end
 
-  always_ff @(posedge band_width_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge band_width_clock) begin
+    if (!rst_sync_ni)
       band_width <= BAND_WIDTH_RESET;
     else
       band_width <= write_data[15:0];
   end
 
-  always_ff @(posedge scale_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge scale_clock) begin
+    if (!rst_sync_ni)
       scale <= SCALE_RESET;
     else
       scale <= write_data[7:0];
   end
 
-  always_ff @(posedge offset_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge offset_clock) begin
+    if (!rst_sync_ni)
       offset <= OFFSET_RESET;
     else
       offset <= write_data[15:0];
   end
 
-  always_ff @(posedge initial_deviation_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge initial_deviation_clock) begin
+    if (!rst_sync_ni)
       initial_deviation <= INITIAL_DEVIATION_RESET;
     else
       initial_deviation <= write_data[15:0];
   end
 
-  always_ff @(posedge clk or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_ni) begin
       mean_shift <= SHIFT_RESET;
       deviation_shift <= SHIFT_RESET;
     end else if (s0_write) begin
@@ -240,8 +240,8 @@ module tdu_config (
   // learning request and state
   // a packet and a frame start never share an edge, so the write and the
   // clear of the request cannot collide
-  always_ff @(posedge clk or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_ni) begin
       learn_request <= 1'b1;
       s1_learning <= 1'b0;
       pair_error <= 1'b0;
@@ -271,34 +271,34 @@ module tdu_config (
 
   tdu_clock_gate s1_gate (
     .clk(clk),
-    .enable(s0_frame_start | ~rst_ni),
+    .enable(s0_frame_start | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(s1_clock)
   );
 
   tdu_clock_gate s2_gate (
     .clk(clk),
-    .enable(s1_frame_start | ~rst_ni),
+    .enable(s1_frame_start | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(s2_clock)
   );
 
   tdu_clock_gate s3_gate (
     .clk(clk),
-    .enable(s2_frame_start | ~rst_ni),
+    .enable(s2_frame_start | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(s3_clock)
   );
 
   tdu_clock_gate s4_gate (
     .clk(clk),
-    .enable(s3_frame_start | ~rst_ni),
+    .enable(s3_frame_start | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(s4_clock)
   );
 
-  always_ff @(posedge s1_clock or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge s1_clock) begin
+    if (!rst_sync_ni) begin
       s1_ambient0 <= '0;
       s1_ambient1 <= '0;
       s1_band_start <= '0;
@@ -321,8 +321,8 @@ module tdu_config (
     end
   end
 
-  always_ff @(posedge s2_clock or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge s2_clock) begin
+    if (!rst_sync_ni) begin
       s2_band_start <= '0;
       s2_band_width <= BAND_WIDTH_RESET;
       s2_scale <= SCALE_RESET;
@@ -343,8 +343,8 @@ module tdu_config (
     end
   end
 
-  always_ff @(posedge s3_clock or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge s3_clock) begin
+    if (!rst_sync_ni) begin
       s3_band_start <= '0;
       s3_band_width <= BAND_WIDTH_RESET;
       s3_scale <= SCALE_RESET;
@@ -365,8 +365,8 @@ module tdu_config (
     end
   end
 
-  always_ff @(posedge s4_clock or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge s4_clock) begin
+    if (!rst_sync_ni) begin
       s4_band_start <= '0;
       s4_band_width <= BAND_WIDTH_RESET;
       s4_scale <= SCALE_RESET;
@@ -390,55 +390,55 @@ module tdu_config (
 
   tdu_clock_gate slice_pairs_gate (
     .clk(clk),
-    .enable(s0_frame_start | ~rst_ni),
+    .enable(s0_frame_start | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(slice_pairs_clock)
   );
 
   tdu_clock_gate marker_errors_gate (
     .clk(clk),
-    .enable(s0_marker_error | ~rst_ni),
+    .enable(s0_marker_error | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(marker_errors_clock)
   );
 
   tdu_clock_gate bank_conflicts_gate (
     .clk(clk),
-    .enable(bank_conflict | ~rst_ni),
+    .enable(bank_conflict | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(bank_conflicts_clock)
   );
 
   tdu_clock_gate readback_overflows_gate (
     .clk(clk),
-    .enable(readback_overflow | ~rst_ni),
+    .enable(readback_overflow | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(readback_overflows_clock)
   );
 
-  always_ff @(posedge slice_pairs_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge slice_pairs_clock) begin
+    if (!rst_sync_ni)
       slice_pairs <= '0;
     else
       slice_pairs <= slice_pairs + 16'd1;
   end
 
-  always_ff @(posedge marker_errors_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge marker_errors_clock) begin
+    if (!rst_sync_ni)
       marker_errors <= '0;
     else
       marker_errors <= marker_errors + 16'd1;
   end
 
-  always_ff @(posedge bank_conflicts_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge bank_conflicts_clock) begin
+    if (!rst_sync_ni)
       bank_conflicts <= '0;
     else
       bank_conflicts <= bank_conflicts + 16'd1;
   end
 
-  always_ff @(posedge readback_overflows_clock or negedge rst_ni) begin
-    if (!rst_ni)
+  always_ff @(posedge readback_overflows_clock) begin
+    if (!rst_sync_ni)
       readback_overflows <= '0;
     else
       readback_overflows <= readback_overflows + 16'd1;

@@ -1,6 +1,6 @@
 module tdu_input (
   input  logic        clk,
-  input  logic        rst_ni,
+  input  logic        rst_sync_ni,
   input  logic        scan_en,
   input  logic        pix_valid,
   input  logic        pix_frame_start,
@@ -72,8 +72,8 @@ module tdu_input (
   logic       s5_position_clock;
 
   // input register
-  always_ff @(posedge clk or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_ni) begin
       s0_valid <= 1'b0;
       s0_frame_marker <= 1'b0;
       s0_line_marker <= 1'b0;
@@ -135,17 +135,16 @@ module tdu_input (
   end
 
   // position counters
-  // the gates of reset registers also open during reset, so the reset values
-  // load on a clock edge even in a simulation that starts with rst_ni low
+  // the gates also open during reset, which these registers take on a clock edge
   tdu_clock_gate position_gate (
     .clk(clk),
-    .enable(s0_pixel | ~rst_ni),
+    .enable(s0_pixel | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(position_clock)
   );
 
-  always_ff @(posedge position_clock or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge position_clock) begin
+    if (!rst_sync_ni) begin
       frame_seen <= 1'b0;
       row <= 7'd0;
       row_over <= 1'b0;
@@ -164,8 +163,8 @@ module tdu_input (
   assign s1_column_pair = column;
 
   // beat flags, stages 1 to 5
-  always_ff @(posedge clk or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_ni) begin
       s1_pixel <= 1'b0;
       s1_frame_start <= 1'b0;
       s1_line_start <= 1'b0;
@@ -213,34 +212,34 @@ module tdu_input (
   // pair position, stages 2 to 5
   tdu_clock_gate s2_position_gate (
     .clk(clk),
-    .enable(s1_in_window | ~rst_ni),
+    .enable(s1_in_window | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(s2_position_clock)
   );
 
   tdu_clock_gate s3_position_gate (
     .clk(clk),
-    .enable(s2_in_window | ~rst_ni),
+    .enable(s2_in_window | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(s3_position_clock)
   );
 
   tdu_clock_gate s4_position_gate (
     .clk(clk),
-    .enable(s3_in_window | ~rst_ni),
+    .enable(s3_in_window | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(s4_position_clock)
   );
 
   tdu_clock_gate s5_position_gate (
     .clk(clk),
-    .enable(s4_in_window | ~rst_ni),
+    .enable(s4_in_window | ~rst_sync_ni),
     .scan_en(scan_en),
     .gclk(s5_position_clock)
   );
 
-  always_ff @(posedge s2_position_clock or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge s2_position_clock) begin
+    if (!rst_sync_ni) begin
       s2_row <= 7'd0;
       s2_column_pair <= 6'd0;
     end else begin
@@ -249,8 +248,8 @@ module tdu_input (
     end
   end
 
-  always_ff @(posedge s3_position_clock or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge s3_position_clock) begin
+    if (!rst_sync_ni) begin
       s3_row <= 7'd0;
       s3_column_pair <= 6'd0;
     end else begin
@@ -259,8 +258,8 @@ module tdu_input (
     end
   end
 
-  always_ff @(posedge s4_position_clock or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge s4_position_clock) begin
+    if (!rst_sync_ni) begin
       s4_row <= 7'd0;
       s4_column_pair <= 6'd0;
     end else begin
@@ -269,8 +268,8 @@ module tdu_input (
     end
   end
 
-  always_ff @(posedge s5_position_clock or negedge rst_ni) begin
-    if (!rst_ni) begin
+  always_ff @(posedge s5_position_clock) begin
+    if (!rst_sync_ni) begin
       s5_row <= 7'd0;
       s5_column_pair <= 6'd0;
     end else begin

@@ -19,6 +19,7 @@ module labeler_harness #(
 );
 
   logic       rst_ni;
+  logic       rst_sync_ni;
   logic       s5_pixel;
   logic       s5_frame_start;
   logic       s5_line_start;
@@ -40,13 +41,26 @@ module labeler_harness #(
   // two clock edges, which must break the reset check
 `ifdef DIRECT_RESET
   assign rst_ni = rst_n;
+  assign rst_sync_ni = rst_n;
 `else
   tdu_reset_sync reset_sync (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .rst_ni(rst_ni)
+    .rst_ni(rst_ni),
+    .rst_sync_ni(rst_sync_ni)
   );
+
+  // A reset lasts until the input stage has taken its synchronous reset at
+  // an edge, as the minimum length of four cycles ensures.
+  logic sync_reset_taken = 1'b0;
+
+  always_ff @(posedge clk)
+    sync_reset_taken <= !rst_ni && (sync_reset_taken || !rst_sync_ni);
+
+  always_comb
+    if (!rst_ni && !sync_reset_taken)
+      assume (!rst_n);
 `endif
 
   // the labeller's beat flags come from the input stage, or with
@@ -61,7 +75,7 @@ module labeler_harness #(
 `else
   tdu_input input_stage (
     .clk(clk),
-    .rst_ni(rst_ni),
+    .rst_sync_ni(rst_sync_ni),
     .scan_en(1'b0),
     .pix_valid(pix_valid),
     .pix_frame_start(pix_frame_start),
@@ -129,7 +143,11 @@ endmodule
 // The two compares are read only at a marker beat that is not a frame start.
 // There a line is in progress or the line before had all 64 beats, so
 // previous_length != 0 and previous_length > 1 are both true whenever read.
+// While rst_ni is low the labeller's registers are held clear, so the compares
+// reach nothing, and the input stage can still pass beats for up to three
+// edges after rst_n falls.
 module labeler_position_check (
+  input logic       rst_ni,
   input logic       marker,
   input logic       beat,
   input logic       s5_frame_start,
@@ -138,7 +156,7 @@ module labeler_position_check (
 );
 
   always_comb
-    if (marker && beat && !s5_frame_start)
+    if (rst_ni && marker && beat && !s5_frame_start)
       assert (line_active || previous_length == 7'd64);
 
 endmodule
