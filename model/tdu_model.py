@@ -410,6 +410,8 @@ class Tdu:
         if not rst_n:
             if self.sync[1] or self.sync[0]:
                 self.totals["resets"] += 1
+            if self.sync[1]:
+                self._writes_in_flight(Beat(not config, frame_start, line_start, data) if valid else None)
             self._clear()
             self.sync = [0, 0]
             return outputs
@@ -575,28 +577,43 @@ class Tdu:
         if beat is not None and beat.reads():
             beat.entries = self.memory[beat.pair]
 
+    def _writes_in_flight(self, captured):
+        # The input stage, the settings and the bank read flags go on for
+        # three edges after rst_n falls, so the writes due at those edges land.
+        # At edge k the beat captured at k - 6 writes, the one captured at
+        # k - 2 reads, and the one captured at k - 1 takes its position.
+        pipe = self.pipe
+        edges = ((pipe[0], pipe[1], pipe[5]), (captured, pipe[0], pipe[4]), (None, captured, pipe[3]))
+        for edge, (positioned, reader, writer) in enumerate(edges, start=self.edge):
+            self._stage1(positioned, 0)
+            if writer is not None and writer.pixel and writer.window:
+                self._write(writer, reader, edge)
+
+    def _write(self, beat, reader, edge):
+        settings = beat.settings
+        if beat.learning:
+            words = [entry(8 * s, settings["initial_deviation"]) for s in beat.sums]
+        else:
+            if beat.entries is None:
+                raise UnknownEntry(f"pair {beat.pair} read at edge {edge - 4} was never written")
+            words = []
+            detect = []
+            for s, word in zip(beat.sums, beat.entries):
+                mean, deviation = split_entry(word)
+                detect.append(detected(s, mean, deviation, settings["scale"], settings["offset"]))
+                words.append(entry(*updated(s, mean, deviation, settings["mean_shift"],
+                                            settings["deviation_shift"])))
+            beat.detect = tuple(detect)
+        if reader is not None and reader.reads() and reader.pair % BANKS == beat.pair % BANKS:
+            self._count("bank_conflicts")
+        else:
+            self.memory[beat.pair] = words
+
     def _stage6(self, beat, reader, edge, summaries_before):
         if beat is None or not beat.pixel:
             return
         if beat.window:
-            settings = beat.settings
-            if beat.learning:
-                words = [entry(8 * s, settings["initial_deviation"]) for s in beat.sums]
-            else:
-                if beat.entries is None:
-                    raise UnknownEntry(f"pair {beat.pair} read at edge {edge - 4} was never written")
-                words = []
-                detect = []
-                for s, word in zip(beat.sums, beat.entries):
-                    mean, deviation = split_entry(word)
-                    detect.append(detected(s, mean, deviation, settings["scale"], settings["offset"]))
-                    words.append(entry(*updated(s, mean, deviation, settings["mean_shift"],
-                                                settings["deviation_shift"])))
-                beat.detect = tuple(detect)
-            if reader is not None and reader.reads() and reader.pair % BANKS == beat.pair % BANKS:
-                self._count("bank_conflicts")
-            else:
-                self.memory[beat.pair] = words
+            self._write(beat, reader, edge)
 
         labeller = self.labeller
         dropped_before = labeller.clusters_dropped

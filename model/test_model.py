@@ -180,3 +180,16 @@ def test_readback_sees_state_before_its_edge():
     records = [r for out in run(model, lines) for r in out.records]
     values = [r & 0xFFFFFFFF for r in records]
     assert values == [0xFF, 1, 2, 1]
+
+
+def test_writes_in_flight_at_reset_land():
+    # a detecting slice pair on a known background, reset after pair 20: the
+    # writes due at the three edges after rst_n falls (pairs 15 to 17) land,
+    # and the one due at the fourth (pair 18) does not
+    model = Tdu()
+    background = [entry(800, 256), entry(800, 256)]
+    model.memory = [list(background) for _ in range(PAIRS)]
+    lines = [RESET] * 4 + [IDLE] * 2 + [write("learn", 0), pixel(lane0=(100, 100), frame_start=1)]
+    lines += [pixel(lane0=(100, 100))] * 20 + [RESET] * 4
+    run(model, lines)
+    assert [model.memory[pair] != background for pair in range(14, 20)] == [True] * 4 + [False] * 2
