@@ -48,8 +48,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
 
 # reset
 # rst_n asserts asynchronously and reaches only the synchronizer's clear.
-# One period bounds the wire from the west edge, so that a release is seen
-# by the synchronizer in the cycle that follows it; hold has no meaning for
-# an asynchronous input.
-set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_n]
+# Half a period bounds the wire from the west edge, so that a change that
+# reaches the pin that long before a rising edge of clk is taken at that
+# edge; hold has no meaning for an asynchronous input.
+set_max_delay 4.854 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

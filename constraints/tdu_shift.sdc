@@ -42,5 +42,5 @@ set_output_delay {*}$outside -min 0.0 [get_ports {det_valid det_data[*]}]
 # reset
 # rst_n is ignored while scan_en is high, so this bound matches no path in
 # this mode; it is kept so that the reset is treated alike in both modes
-set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 4.854 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
