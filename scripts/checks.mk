@@ -38,11 +38,11 @@ endef
 .PHONY: own-checks own-faults check-antenna-strict fault-antenna-strict wire-correlation
 .PHONY: check-clock-tree check-stage-balance check-latency check-scan-shift check-four-state check-topmetal2 check-utilization
 .PHONY: fault-clock-tree fault-stage-balance fault-latency fault-scan-shift fault-four-state fault-topmetal2 fault-utilization
-.PHONY: wire-fit fault-wire-fit fault-metal-diff
+.PHONY: wire-fit fault-wire-fit fault-metal-diff check-reset-pin fault-reset-pin
 
-own-checks: check-utilization check-four-state check-latency check-scan-shift check-clock-tree check-stage-balance check-topmetal2 check-spares check-capture
+own-checks: check-utilization check-four-state check-latency check-scan-shift check-clock-tree check-stage-balance check-topmetal2 check-spares check-capture check-reset-pin
 
-own-faults: fault-utilization fault-four-state fault-latency fault-scan-shift fault-clock-tree fault-stage-balance fault-topmetal2 fault-spares fault-capture
+own-faults: fault-utilization fault-four-state fault-latency fault-scan-shift fault-clock-tree fault-stage-balance fault-topmetal2 fault-spares fault-capture fault-reset-pin
 
 # clock tree and stage balance, on the routed database
 check-clock-tree:
@@ -60,6 +60,18 @@ check-stage-balance:
 # the range stage listed under instance names that the design does not have
 fault-stage-balance:
 	$(call expect_failure,stage_balance-fault,CHECK_DB=$(PLACED_DB) CHECK_INSTANCES=tests/cases/own/instances_renamed.txt $(CHECK_OPENROAD) scripts/stage_balance.tcl,tdu_range has no timed endpoint)
+
+# paths from rst_n to the synchronizer within the SDC's bound, the second
+# stage's clear arc included, on the routed database
+check-reset-pin:
+	@mkdir -p $(CHECKS_BUILD)
+	CHECK_DB=$(ROUTED_DB) CHECK_SPEF=$(ROUTED_SPEF) $(CHECK_OPENROAD) scripts/reset_pin.tcl 2>&1 | $(CHECK_QUIET) | tee $(CHECKS_BUILD)/reset_pin.log
+
+# the same layout against an SDC whose bound is 0.2 ns
+fault-reset-pin:
+	@mkdir -p $(CHECKS_BUILD)/reset_pin-fault
+	sed 's/^set_max_delay [0-9.]* \(.*rst_n\)/set_max_delay 0.2 \1/' constraints/tdu_func.sdc > $(CHECKS_BUILD)/reset_pin-fault/tight.sdc
+	$(call expect_failure,reset_pin-fault,CHECK_DB=$(ROUTED_DB) CHECK_SPEF=$(ROUTED_SPEF) CHECK_SDC=$(CHECKS_BUILD)/reset_pin-fault/tight.sdc $(CHECK_OPENROAD) scripts/reset_pin.tcl,need more than the bound of 0.2 ns)
 
 # latency through a gate-level netlist
 check-latency:

@@ -1,6 +1,6 @@
 # CHECK_DB, and CHECK_SPEF when parasitics are extracted; else they are
 # estimated from placement, or from the global routes with
-# CHECK_PARASITICS=global_routing
+# CHECK_PARASITICS=global_routing. CHECK_SDC replaces the functional SDC.
 set_thread_count 4
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -22,7 +22,11 @@ read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1
 read_db $database
 source flow/wire_estimates.tcl
 set_fitted_rc {} 1.0
-read_sdc constraints/tdu_func.sdc
+set sdc constraints/tdu_func.sdc
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+    set sdc $::env(CHECK_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
