@@ -98,13 +98,33 @@ Clock-pin slew, typical corner                   73 ps     150 ps release-j
 Reset
 -----
 
-``rst_n`` is active low and asynchronous in assertion. It clears every
-control register at once, and ``tdu_reset_sync`` releases the internal reset
-at the second rising edge of ``clk`` after ``rst_n`` rises. ``rst_n`` must be
-held low for at least four cycles of ``clk`` (38.8 ns at 103 MHz), which
-covers the two synchronizer stages with one edge of margin. The SDC bounds
-the wire from the pin to the synchronizer at one period and gives it no hold
-check. ``rst_n`` is ignored while ``scan_en`` is 1.
+``rst_n`` is active low, asserted asynchronously and ignored while
+``scan_en`` is 1. Edges below are the rising edges of ``clk`` after a change
+of ``rst_n``, counted from 1. A change that reaches the pin less than
+4.854 ns before edge 1 is late, and can act one edge later than a
+change in time.
+
+When ``rst_n`` falls, every register with a reset is cleared at once except
+those of the input stage, the settings unit and the bank read flags. Every
+``tag_`` output and ``det_valid`` are then 0, and ``det_ready`` has no effect
+until the reset ends. The excepted registers go on as in normal operation
+and are cleared at edge 3, or at edge 4 after a late fall. A memory read or
+write due at edges 1 to 3 is therefore made as in normal operation, and a
+write lands whole. One due at edge 4 is made whole or not at all, and none
+is made after that until the reset ends. The data registers of the pipeline
+and ``det_data`` are not reset, and ``det_data`` is undefined while
+``det_valid`` is 0. The memories keep their contents.
+
+The reset is released at edge 2 after ``rst_n`` rises, or at edge 3 after a
+late rise. The first beat accepted is the one captured at the edge after the
+release, so a frame start or a settings write sent at edge 3 can be lost,
+and every beat from edge 4 on is accepted. ``rst_n`` must be at 0 across at
+least four rising edges of ``clk`` (38.8 ns at 103 MHz), which covers the
+synchronizer's two asserting and two releasing stages. The SDC bounds the
+paths from the pin to the synchronizer at half a period, which gives the
+4.854 ns above, and gives them no hold check. Sign-off times the release
+paths, and ``make check-reset-pin`` times the assertion path through the
+second stage's clear arc against the same bound.
 
 Timing budgets
 --------------
@@ -143,7 +163,7 @@ Ports                       Dir   func (ns)    shift (ns)
 ``scan_en``                 in    0.0, 2.4     held at 1
 ``scan_in``                 in    0.0, 2.4     0.0, 10.0
 ``scan_out``                out   0.0, 2.4     0.0, 10.0
-``rst_n``                   in    none, 9.708  none, 9.708
+``rst_n``                   in    none, 4.854  none, 4.854
 =========================== ===== ============ ============
 
 The ``rst_n`` row is the bound on the reset wire described under Reset.
@@ -170,12 +190,12 @@ Scan test
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` is
 1, in the shift mode. While shifting, the SRAMs are neither read nor
-written, ``rst_n`` is ignored and the internal reset is held released. The
-chains are stitched at placement in eight slices from west to east, so both
-ends of each chain lie near the scan pins on the south edge. The reset
-synchronizer's second stage follows its first in the chain, so no chain
-ends on the first stage. The SRAM BIST ports are tied
-inactive inside the block and are not brought out.
+written, ``rst_n`` is ignored and the internal resets are held released.
+The chains are stitched at placement in eight slices from west to east, so
+both ends of each chain lie near the scan pins on the south edge. The reset
+synchronizer's second stage follows its first in the chain, so no chain ends
+on the first stage. The SRAM BIST ports are tied inactive inside the block
+and are not brought out.
 
 ===== ============== =============== ==========
 Chain Input          Output          Flip-flops

@@ -88,7 +88,7 @@ A marker error is counted at a marker that comes early or late:
 * a line start that ends a line of other than 64 beats, or that would start
   row 128 or later,
 * a frame start that ends a slice pair before row 127 has received exactly
-  64 beats, or after further beats have followed them.
+  64 beats, or after further pixel beats have followed them.
 
 The first frame start after reset is never an error. Each marker counts at
 most one error.
@@ -172,8 +172,8 @@ A write to a setting applies to the first slice pair whose frame-start beat
 follows the packet in the stream, even with no beat between them, and never
 to a slice pair that has already started. Every beat uses the settings of the
 most recent frame-start beat before it, and beats before the first frame
-start after reset use the reset values. A read returns the value last
-written.
+start after reset use the reset values. A read of a setting other than
+``learn`` returns the value last written.
 
 Labels and clusters
 -------------------
@@ -218,8 +218,13 @@ carry one label after aliasing.
   first part found no slot. Labels already sent keep their numbers.
 
 A number that is merged away or dropped stays aliased until the end of the
-line after the one in which it was merged, and is free from the next step
-on. An alias that points at a number that is merged later follows it. At a
+line after the one in which it was merged, and is free from the next step on.
+When the first beat of a cluster's row sees no labelled pixel in the row
+above, the row takes a new number and merges it with the cluster further
+along. This happens when the row starts three or more columns left of the row
+above, or two when it starts at an odd column. A cluster whose rows are single
+runs that widen to the left in this way therefore holds up to three numbers at
+once. An alias that points at a number that is merged later follows it. At a
 frame end every alias is cleared and every such number is free from the next
 step on.
 
@@ -285,8 +290,8 @@ and ``det_ready`` are both 1. At an edge at which the port held fewer than
 two records before the edge, one record enters, chosen in this order:
 
 1. the oldest read-back record,
-2. the oldest summary, once no cluster that closed before its slice pair
-   ended is still waiting for its record,
+2. the oldest summary, once every cluster closed at or before the step at
+   which its slice pair ended has entered the port,
 3. the divider's result.
 
 Read-back requests
@@ -302,10 +307,8 @@ Summaries
 
 At the step at which a slice pair ends, its summary joins a queue of two. A
 summary that finds two waiting before that edge is dropped, and
-``summary_drops`` counts it. A summary is offered only after the records of
-every cluster that closed at or before that step have entered the record
-port, so it follows the last centroid record of its slice pair and comes
-before the first one of the next.
+``summary_drops`` counts it. A summary therefore follows the last centroid
+record of its slice pair and comes before the first one of the next.
 
 Registers
 ---------
@@ -315,28 +318,28 @@ are 16 bits, wrap, are cleared by reset and ignore writes. A write to an
 unlisted address has no effect, and a read of one queues a read-back record
 with value 0.
 
-======= ===================== ===== ======== =================================================
-Address Name                  Bits  Reset    Use
-======= ===================== ===== ======== =================================================
-0x00    ``ambient0``          12    0        Subtracted from tap 0
-0x01    ``ambient1``          12    0        Subtracted from tap 1
-0x02    ``band_start``        16    0        Range at ratio 0
-0x03    ``band_width``        16    0x1000   Range span over the full ratio
-0x04    ``scale``             8     0x30     Deviation multiple, unsigned 4.4
-0x05    ``offset``            16    0x0040   Threshold offset, unsigned 13.3
-0x06    ``mean_shift``        4     4        Mean update shift
-0x07    ``deviation_shift``   4     4        Deviation update shift
-0x08    ``initial_deviation`` 16    0x0100   Deviation written when learning, 13.3
-0x09    ``learn``             2     1        Write bit 0: request. Read: bit 0 request,
-                                             bit 1 the slice pair at stage 1 is learning
-0x10    ``slice_pairs``       16    0        Frame starts, counted at edge *t + 1*
-0x11    ``clusters_sent``     16    0        Centroid records entering the record port
-0x12    ``clusters_dropped``  16    0        Clusters that found no free slot
-0x13    ``marker_errors``     16    0        Early or late markers, at edge *t + 1*
-0x14    ``bank_conflicts``    16    0        Writes dropped, at the write's edge
-0x15    ``readback_overflows`` 16   0        Read requests dropped
-0x16    ``summary_drops``     16    0        Summaries dropped
-======= ===================== ===== ======== =================================================
+======= ====================== ===== ======== =================================================
+Address Name                   Bits  Reset    Use
+======= ====================== ===== ======== =================================================
+0x00    ``ambient0``           12    0        Subtracted from tap 0
+0x01    ``ambient1``           12    0        Subtracted from tap 1
+0x02    ``band_start``         16    0        Range at ratio 0
+0x03    ``band_width``         16    0x1000   Range span over the full ratio
+0x04    ``scale``              8     0x30     Deviation multiple, unsigned 4.4
+0x05    ``offset``             16    0x0040   Threshold offset, unsigned 13.3
+0x06    ``mean_shift``         4     4        Mean update shift
+0x07    ``deviation_shift``    4     4        Deviation update shift
+0x08    ``initial_deviation``  16    0x0100   Deviation written when learning, 13.3
+0x09    ``learn``              2     1        Write bit 0: request. Read: bit 0 request,
+                                              bit 1 the slice pair at stage 1 is learning
+0x10    ``slice_pairs``        16    0        Frame starts, counted at edge *t + 1*
+0x11    ``clusters_sent``      16    0        Centroid records entering the record port
+0x12    ``clusters_dropped``   16    0        Groups that found no free slot
+0x13    ``marker_errors``      16    0        Early or late markers, at edge *t + 1*
+0x14    ``bank_conflicts``     16    0        Writes dropped, at the write's edge
+0x15    ``readback_overflows`` 16    0        Read requests dropped
+0x16    ``summary_drops``      16    0        Summaries dropped
+======= ====================== ===== ======== =================================================
 
 Tagged output
 -------------
@@ -351,23 +354,45 @@ pixel carries the label of its step, and an undetected pixel label 0.
 Reset
 -----
 
-``rst_n`` at 0 clears every register of the block at once, while ``scan_en``
-is 0. The memories keep their contents. The internal reset is released at the
-second rising edge after ``rst_n`` rises, and the first beat accepted is the
-one captured at the third rising edge. Until then every beat is ignored and
-``tag_valid`` and ``det_valid`` are 0, and ``det_ready`` has no effect. The
-minimum reset length is 4 cycles, ``rst_n`` at 0 across four rising edges.
-After reset the settings hold their reset values, learning is requested, no
-slot is open and every queue is empty.
+``rst_n`` is asserted asynchronously and released through a synchronizer,
+and it is ignored while ``scan_en`` is 1. Edges in this section are the
+rising edges of ``clk`` after a change of ``rst_n``, counted from 1. A change
+that reaches the pin less than 4.854 ns before edge 1 is late, and
+can act one edge later than a change in time.
+
+When ``rst_n`` falls, every register with a reset is cleared at once except
+those of the input stage (input register, position counters and the beat
+flags up to stage 5), of the settings unit (settings, ``learn`` and the
+counters ``slice_pairs``, ``marker_errors``, ``bank_conflicts`` and
+``readback_overflows``) and the read flags of the banks. Every ``tag_``
+output and ``det_valid`` are then 0, and ``det_ready`` has no effect until
+the reset ends. The excepted registers go on as in normal operation and are
+cleared at edge 3, or at edge 4 after a late fall. A memory read or write
+due at edges 1 to 3 is therefore made as in normal operation, and a write
+lands whole. One due at edge 4 is made whole or not at all, and none is made
+after that until the reset ends. Apart from these accesses, a beat captured
+after ``rst_n`` falls has no effect.
+
+The data registers of the pipeline and ``det_data`` are not reset. Flags
+that are reset qualify their values, and ``det_data`` is undefined while
+``det_valid`` is 0. The memories keep their contents.
+
+The reset is released at edge 2 after ``rst_n`` rises, or at edge 3 after a
+late rise. The first beat accepted is the one captured at the edge after the
+release, so a beat is accepted for certain from edge 4 on, and a frame start
+or a settings write sent at edge 3 can be lost. The minimum reset length is
+4 cycles, ``rst_n`` at 0 across four rising edges. After reset the settings
+hold their reset values, learning is requested, no slot is open and every
+queue is empty.
 
 Scan
 ----
 
 While ``scan_en`` is 1 every flip-flop shifts on one of eight chains from
 ``scan_in[i]`` to ``scan_out[i]``, the memories are neither read nor
-written, ``rst_n`` is ignored and the internal reset is held released. In the
-RTL the scan ports are declared and ``scan_out`` is tied to 0. The chains are
-stitched after placement.
+written, ``rst_n`` is ignored and the internal resets are held released.
+In the RTL the scan ports are declared and ``scan_out`` is tied to 0. The
+chains are stitched after placement.
 
 Where requests meet
 -------------------
@@ -380,7 +405,7 @@ Entry read again before its write lands          The old value, no forwarding
 Read-back, summary and centroid record ready     Read-back first, then a summary that may go, then the centroid
 Two or three slots meet in one beat              All merge into the lowest number, in that step
 A group touches label 15 and open slots          The group and the slots are dropped, with no second count
-No free slot                                     Label 15, counted once per cluster
+No free slot                                     Label 15, counted once for each group that finds no free slot
 Queue full when slots close                      The slots wait in closing order and stay busy
 Settings write right after a frame start         Applies from the next frame start
 Settings write right before a frame start        Applies to that slice pair

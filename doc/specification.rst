@@ -34,7 +34,7 @@ Module                      Function                                            
 ``tdu_record_port``         Read-back and summary queues, record port                     the divider
 ``tdu_output``              Transport and output registers                                500
 ``tdu_clock_gate``          Wrapper of ``sg13g2_slgcp_1``, test enable on ``scan_en``
-``tdu_reset_sync``          Two-stage reset synchronizer
+``tdu_reset_sync``          Reset synchronizer, asynchronous and synchronous resets
 =========================== ============================================================= =============
 
 ``SLOTS`` sets the number of open-cluster slots, from 4 to 12. Each slot moves
@@ -146,11 +146,12 @@ Memories
 
 Each pixel's background entry is 32 bits (mean and deviation, unsigned 13.3).
 Pair ``p = 64 * row + column_pair`` goes to bank ``p mod 8`` at address
-``p / 8``, lane 0 in the low half of the 64-bit word. Each beat reads one bank
-at edge 2 and writes the word that it read at edge 6. Consecutive pairs of an
-ordered slice pair go to consecutive banks and a write trails its read by one
-to four pairs, so a read and a write never meet on a bank. After a marker
-error they can, and the write is then dropped and counted.
+``p / 8``, lane 0 in the low half of the 64-bit word. Each beat inside the
+window reads its bank at edge 2 unless its slice pair is learning, and writes
+it at edge 6. Consecutive pairs of an ordered slice pair go to consecutive
+banks and a write trails its read by one to four pairs, so a read and a write
+never meet on a bank. After a marker error they can, and the write is then
+dropped and counted.
 
 ``tdu_sram`` holds the BIST port inactive, ties ``A_DLY`` and every ``A_BM``
 bit to 1 and never asks for a write-through. While ``scan_en`` is 1 its memory
@@ -210,10 +211,10 @@ closed after the queue is full waits about 42 cycles more.
 Record port
 -----------
 
-Read-back records go first, then a summary whose slice pair's centroid records
-have all entered the port, then centroid records. The port holds two records
-and ``det_ready`` reaches only its registers. ``det_valid`` and ``det_data``
-come straight from registers.
+Read-back records go first, then the oldest summary once every cluster closed
+at or before the step at which its slice pair ended has entered the port, then
+centroid records. The port holds two records and ``det_ready`` reaches only
+its registers. ``det_valid`` and ``det_data`` come straight from registers.
 
 Clocking
 --------
@@ -374,21 +375,50 @@ Net                          Length   On Metal4 and Metal5, at 0.40 um
 Reset and DFT
 -------------
 
-``rst_n`` clears every control register at once while ``scan_en`` is 0, and
-``tdu_reset_sync`` releases the internal reset at the second rising edge after
-``rst_n`` rises. The minimum reset length is four cycles, which covers the two
-synchronizer stages and leaves one edge of margin. The pipeline, queues and
-handshake are cleared directly by the asynchronous reset, so no longer reset
-is needed to flush them.
+``tdu_reset_sync`` has four stages. ``first`` and ``second`` are cleared
+by ``rst_n``, ``first`` has its D tied high and ``second`` follows it, and
+``second`` is the asynchronous reset ``rst_ni``. ``assertion_first`` and
+``assertion_second`` have no clear and follow ``second`` by two more edges.
+The synchronous reset ``rst_sync_ni`` is the OR of ``second`` and
+``assertion_second``. It falls just after the second rising edge of ``clk``
+after ``rst_n`` falls, or the third when ``rst_n`` falls too close to the
+first edge for ``assertion_first`` to see it. Both resets are released just
+after the second rising edge after ``rst_n`` rises, or the third when
+``rst_n`` rises within the recovery time of ``first``. The SDC bounds every
+path from ``rst_n`` to these stages at half a period, so a change that
+reaches the pin 4.854 ns before a rising edge is taken at that edge.
+
+``rst_ni`` clears the output stage, the labeller, ``tdu_clusters``,
+``tdu_centroid``, the record port and the detection flags of the background
+unit at once. ``tdu_input``, ``tdu_config`` and the read flags of each
+``tdu_bank`` take ``rst_sync_ni`` as a synchronous reset instead, and are
+cleared at the third rising edge after ``rst_n`` falls (or the fourth). These
+registers drive the memory requests, and the request, each SRAM input pin and
+the enable of each SRAM clock gate must change only just after a rising edge
+of ``clk``, also when ``rst_n`` falls. An asynchronous clear would move them
+anywhere in the cycle and could cut an access short. A memory access due at
+the first three edges after the fall is made as in normal operation and a
+write lands whole, one due at the fourth is made whole or not at all, and none
+is made after that until the release. The clock gates of ``tdu_input`` and
+``tdu_config`` also open while ``rst_sync_ni`` is low, so that their registers
+take the reset.
+
+The data registers of the pipeline have no reset, and flags that are reset
+qualify their values. They include ``s0_data``, the sums and ranges of
+``tdu_lane``, the ``s4_`` and ``s5_`` words of the background unit, the bank
+capture registers, the slot sums, the queue entries and ``det_data``, which
+is undefined while ``det_valid`` is 0. The minimum reset length is four
+cycles. It covers the two asserting and the two releasing stages, so the
+synchronous reset is taken at three edges or more.
 
 Every flip-flop is a scan flip-flop on one of eight chains of at most 800
 flip-flops, stitched by placement after global placement. No chain ends on the
 synchronizer's first stage. Each spare flip-flop goes between the two
-neighbours of its chain nearest to it, never at an end, so that it drives
-a short link and no repair step sizes it. While ``scan_en`` is 1 the memory enables are held
-low, ``rst_n`` is ignored and the internal reset is held released, so a shift
-neither writes a memory nor clears a chain. The RTL declares the scan ports
-and ties ``scan_out`` low.
+neighbours of its chain nearest to it, never at an end, so that it drives a
+short link and no repair step sizes it. While ``scan_en`` is 1 the memory
+enables are held low, ``rst_n`` is ignored and both internal resets are held
+released, so a shift neither writes a memory nor clears a chain. The RTL
+declares the scan ports and ties ``scan_out`` low.
 
 Register cloning
 ----------------
@@ -745,6 +775,13 @@ arithmetic      Zero sums, ratio clamp, range saturation, ambient above the taps
 reset           Minimum-length reset in mid-traffic with a beat in the first accepted cycle
 random_a, _b    Random scenes, packets and ``det_ready``
 =============== ==========================================================================
+
+In every run ``tdu_bank`` also asserts that its memory request (``scan_en``,
+read, write, the address at the pins and the write data), taken at each
+falling edge of ``clk``, is unchanged just before the next rising edge while
+a read or write is set. The reset run lowers ``rst_n`` at a falling edge in
+the middle of a slice pair, which trips the check when the registers behind
+the request are cleared asynchronously.
 
 Sizes
 -----

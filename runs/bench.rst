@@ -99,17 +99,23 @@ vacuous. From ``tests/formal``::
     sby -f --prefix ../../build/formal/labeler labeler.sby
     sby -f --prefix ../../build/formal/close_reset close_reset.sby
 
+The results below are from commit e23252b.
+
 ``'previous_length != 7'd0'`` stuck at 1 (in ``first_pair_valid``) and
 ``'previous_length > 7'd1'`` stuck at 1 (in ``first_right_valid``) are read
-only at a marker beat that is not a frame start. The input stage and the
-labeller, driven from the ports, are proved to reach such a beat only with a
-line in progress or after a line of all 64 beats, where both compares are
-true.
+only at a marker beat that is not a frame start, out of reset. The input
+stage and the labeller, driven from the ports, are proved to reach such a
+beat only with a line in progress or after a line of all 64 beats, where both
+compares are true. While ``rst_ni`` is low the labeller's registers are held
+clear, so the compares reach nothing there, although the input stage, on
+``rst_sync_ni``, can pass beats for up to three edges after ``rst_n`` falls.
+The harness assumes that every reset lasts until the input stage has taken
+its synchronous reset, as the minimum reset length ensures.
 
 ``s6_close`` without its reset loads ``closing`` at every edge. While
-``rst_ni`` is low every term of ``closing`` comes from registers in reset, so
-it is 0, and ``tdu_reset_sync`` holds ``rst_ni`` low for at least one rising
-edge after ``rst_n`` rises. The register without a reset is proved equal to
+``rst_ni`` is low ``closing`` is 0, because the open slots and ``s5_detect``
+are held clear, and ``tdu_reset_sync`` holds ``rst_ni`` low for at least one
+rising edge after ``rst_n`` rises. The register without a reset is proved equal to
 the one with it whenever ``rst_ni`` is high. In ``tdu_clusters`` and
 ``tdu_record_port`` a second copy fed with any ``s6_close`` while ``rst_ni``
 is low is then proved to keep every register, ``slot_move`` and every output
@@ -121,10 +127,10 @@ the sums, which makes the tie harmless.
 ====================== ============================ ============ =================
 Check                  Property                     Engine       Result
 ====================== ============================ ============ =================
-``labeler``, prove     compares and reset, ports    PDR          proved, 6 s
-``labeler``, free      beat flags from inputs       BMC          fails
-``labeler``, direct    reset without synchroniser   BMC          fails at step 18
-``close_reset``, prove miter after the labeller     2-induction  proved, 27 s
+``labeler``, prove     compares and reset, ports    PDR          proved, 10 s
+``labeler``, free      beat flags from inputs       BMC          fails at step 5
+``labeler``, direct    reset without synchroniser   BMC          fails at step 1
+``close_reset``, prove miter after the labeller     2-induction  proved, 30 s
 ``close_reset``, open  copy free out of reset       BMC          fails at step 1
 ====================== ============================ ============ =================
 
