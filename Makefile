@@ -154,7 +154,7 @@ test: model-test formal
 
 # proofs that the mutants left by a seeded draw change no output; each
 # proof also has a task on a weakened harness that must fail
-FORMAL = labeler close_reset
+FORMAL = labeler close_reset line_start
 formal:
 	@mkdir -p build/formal
 	for proof in $(FORMAL); do \

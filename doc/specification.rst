@@ -783,6 +783,11 @@ a read or write is set. The reset run lowers ``rst_n`` at a falling edge in
 the middle of a slice pair, which trips the check when the registers behind
 the request are cleared asynchronously.
 
+A second bench, ``tdu_reset_sweep_tb``, lowers ``rst_n`` for the minimum
+length at every depth from 0 to 15 behind a line start, a frame start and a
+packet, and checks every output and record through each reset. It runs in
+the coverage and mutants checks.
+
 Sizes
 -----
 

@@ -137,6 +137,41 @@ Check                  Property                     Engine       Result
 The sign-off's own proofs stop after about a minute on the whole design, so
 it still lists these three as survivors.
 
+A survivor of the synchronized reset
+------------------------------------
+
+With the input stage, the settings unit and the banks' read flags on
+``rst_sync_ni`` (commit e23252b), the default draw changes in control logic.
+Mutants 100 and 101 are set aside by sign-off's rule for SRAM pins, and
+mutant 109, ``output_stage.s6_line_start is never reset``, survives. That
+register without its reset loads ``s5_line_start`` at every edge. The input
+stage holds ``s5_line_start`` at 0 from the edge at which it takes its
+synchronous reset to the release, so the copy equals the written register
+whenever ``rst_ni`` is high, and its only load, ``s7_line_start``, is held
+clear while ``rst_ni`` is low. ``tests/formal/line_start.sby`` proves this
+with the input stage, the synchronizer and ``tdu_output`` driven from the
+ports, under the assumption that each reset lasts until the synchronous reset
+is taken, which the minimum length of four cycles ensures. Its ``short_reset``
+task drops that assumption and must fail. Sign-off's own proof starts from
+zeros with resets of any length, where a reset of one or two edges does
+show the mutant, so it lists 109 as a survivor.
+
+====================== ============================ ============ =================
+Check                  Property                     Engine       Result
+====================== ============================ ============ =================
+``line_start``, prove  copy without reset, ports    PDR          proved, under 1 s
+``line_start``, short  resets of any length         BMC          fails at step 5
+====================== ============================ ============ =================
+
+The extra bench ``tests/reset_sweep_tb.sv`` (``tdu_reset_sweep_tb``,
+``+seed=1``), written from the interface manual, lowers ``rst_n`` for four
+edges at every depth from 0 to 15 behind a line start, a frame start and a
+packet, 49 resets in all, and checks every output and record against the
+manual through each reset (54,839 beats and 128 records). It runs in the
+coverage and mutants checks but not at a release. It passes, and it does not
+catch mutant 109, as the proof above says it cannot within the minimum
+reset length.
+
 Open
 ----
 

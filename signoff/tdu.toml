@@ -12,3 +12,10 @@ build = "build/flow"
 synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
+
+# resets falling at every depth of the pipeline behind a line start, a
+# frame start and a packet, each held for the minimum length
+[[extra_bench]]
+top = "tdu_reset_sweep_tb"
+files = ["tests/reset_sweep_tb.sv"]
+plusargs = ["+seed=1"]

@@ -255,7 +255,7 @@ The test command is
 
     make test
 
-which runs the model's unit tests, the two proofs under tests/formal that
+which runs the model's unit tests, the three proofs under tests/formal that
 mutants left by a seeded draw change no output, and the sign-off command's
 lock, design, bench, coverage and mutants checks on the RTL. `make ci-flow`
 synthesizes the design and takes it through global placement, register
