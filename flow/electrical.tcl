@@ -70,7 +70,25 @@ foreach name [electrical_violators] {
 }
 puts "electrical: [dict size $resized] drivers to size up"
 
-if {[dict size $resized]} {
+# antennas that the ECO stage left
+# Its two rounds of diode repair work from global routes; in release-k one
+# net, a Metal3 wire to a buffer input at a ratio of 273, was still over at
+# sign-off. Each gate pin still over the ratio gets a diode of its own at
+# the pin, and the net is routed again.
+check_antennas -report_file $build/5_4_antennas_before.rpt
+set gates {}
+set report [open $build/5_4_antennas_before.rpt]
+foreach line [split [read $report] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[string match "*VIOLATED*" $line]} {
+        dict set gates $pin_name $net_name
+    }
+}
+close $report
+puts "electrical: [dict size $gates] gate pins over the antenna ratio"
+
+if {[dict size $resized] || [dict size $gates]} {
     # every other cell stays where it is
     set locked {}
     foreach inst [$block getInsts] {
@@ -90,6 +108,26 @@ if {[dict size $resized]} {
             }
         }
     }
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    dict for {pin_name net_name} $gates {
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set term_name [string range $pin_name [expr {$split + 1}] end]
+        set gate_inst [$block findInst $inst_name]
+        if {$gate_inst eq "NULL"} {
+            error "electrical: no instance $inst_name for antenna pin $pin_name"
+        }
+        set gate [$gate_inst findITerm $term_name]
+        lassign [$gate getAvgXY] found x y
+        set diode [odb::dbInst_create $block $diode_master electrical_diode_[incr count]]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$block findNet $net_name]
+        dict set nets $net_name 1
+        puts "electrical: $pin_name on $net_name, diode [$diode getName]"
+    }
+    global_connect
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -141,7 +179,7 @@ if {[dict size $resized]} {
 write_db $build/5_4_electrical.odb
 
 # The finishing stage reads this database; its extraction must show no miss.
-if {[dict size $resized]} {
+if {[dict size $resized] || [dict size $gates]} {
     read_extracted 5_4_electrical
     source flow/eco_opens.tcl
     route_partial_nets 5_4_electrical
