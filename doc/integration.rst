@@ -8,9 +8,9 @@ it with the Liberty models or with the netlist and SPEF. What the ports do is
 given in the Cannonball-TDU interface manual.
 
 Every figure below names the run it comes from. The layout is that of
-release 1.2, run release-j at commit 4228938, whose whole sign-off run ended
+release 1.3, run release-k at commit 2b36eb2, whose whole sign-off run ended
 SIGNOFF PASS. Figures that name release-g come from release 1.1, whose
-outline, pins and power grid release 1.2 keeps.
+outline, pins and power grid releases 1.2 and 1.3 keep.
 
 Outline
 -------
@@ -57,21 +57,22 @@ VSS   TopMetal1 37     2.2        44.34         2765.94      75.6       25.83 to
 ===== ========= ====== ========== ============= ============ ========== ====================
 
 The x positions are strap centres, from the LEF abstract of route-s6b. The
-power-grid stage has not changed since, so release-g and release-j have
-the same straps.
+power-grid stage has not changed since, so release-g, release-j and
+release-k have the same straps.
 
-The drop analyses of release-g and release-j assumed horizontal TopMetal2
-straps every 100 um from y = 50 um to y = 1850 um, feeding every TopMetal1
-strap that they cross. That gives 19 feed points on each strap and 703 on each net.
-``make power-sources`` writes these points from the power grid. A SoC grid
-with another pitch or offset, or with fewer crossings on each net, changes
-the feed points, and the drop must then be analysed again with them.
+The drop analyses of release-g, release-j and release-k assumed horizontal
+TopMetal2 straps every 100 um from y = 50 um to y = 1850 um, feeding every
+TopMetal1 strap that they cross. That gives 19 feed points on each strap and
+703 on each net. ``make power-sources`` writes these points from the power
+grid. A SoC grid with another pitch or offset, or with fewer crossings on
+each net, changes the feed points, and the drop must then be analysed again
+with them.
 
 =================================== ========================= ===========
 Figure                              Value                     Run
 =================================== ========================= ===========
-Power, workload at the slow corner  20.35 mW                  release-j
-Static drop, worse rail             0.143% (1.54 mV)          release-j
+Power, workload at the slow corner  20.55 mW                  release-k
+Static drop, worse rail             0.143% (1.54 mV)          release-k
 Static drop limit                   3% of 1.08 V (32.4 mV)
 =================================== ========================= ===========
 
@@ -83,16 +84,16 @@ Clock
 
 ``clk`` comes from the SoC clock root and must be driven by a buffer of at
 least ``sg13g2_buf_8`` strength, which is the driver the SDC assumes. Inside,
-an ``sg13g2_buf_16`` at the pin drives the block's own tree down to 5,282
-register and 8 SRAM clock pins, and through 55 spare clock gates to the
+an ``sg13g2_buf_16`` at the pin drives the block's own tree down to 5,276
+register and 8 SRAM clock pins, and through 57 spare clock gates to the
 spare flip-flops. The clock gates open while ``scan_en`` is 1.
 
 ================================================ ========= ====== ===========
 Figure                                           Value     Limit  Run
 ================================================ ========= ====== ===========
-Insertion delay, slow corner, extracted at +12%  1.930 ns  2.7 ns release-j
-Skew, slow corner, extracted at +12%             0.449 ns  0.6 ns release-j
-Clock-pin slew, typical corner                   73 ps     150 ps release-j
+Insertion delay, slow corner, extracted at +12%  1.846 ns  2.7 ns release-k
+Skew, slow corner, extracted at +12%             0.421 ns  0.6 ns release-k
+Clock-pin slew, typical corner                   69 ps     150 ps release-k
 ================================================ ========= ====== ===========
 
 Reset
@@ -171,15 +172,15 @@ The scan ports are quiet in the functional mode, and a quarter of the period
 is left to the test controller on each side. The functional ports keep their
 budgets while shifting.
 
-Worst slacks of release-j's sign-off run on these constraints:
+Worst slacks of release-k's sign-off run on these constraints:
 
 ====== =========== =========== =========== ===========
 Corner Setup, func Hold, func  Setup,      Hold, shift
                                shift
 ====== =========== =========== =========== ===========
-slow   +0.150 ns   +0.260 ns   +9.399 ns   +0.259 ns
-typ    +2.851 ns   +0.145 ns   +9.516 ns   +0.144 ns
-fast   +3.312 ns   +0.080 ns   +9.581 ns   +0.079 ns
+slow   +0.245 ns   +0.288 ns   +4.522 ns   +0.287 ns
+typ    +2.750 ns   +0.156 ns   +4.657 ns   +0.155 ns
+fast   +3.263 ns   +0.077 ns   +4.734 ns   +0.081 ns
 ====== =========== =========== =========== ===========
 
 The Liberty models hold the port arcs only. They were written without the SDC's driving cells, so
@@ -200,19 +201,19 @@ and are not brought out.
 ===== ============== =============== ==========
 Chain Input          Output          Flip-flops
 ===== ============== =============== ==========
-0     ``scan_in[0]`` ``scan_out[0]`` 668
-1     ``scan_in[1]`` ``scan_out[1]`` 668
-2     ``scan_in[2]`` ``scan_out[2]`` 668
-3     ``scan_in[3]`` ``scan_out[3]`` 668
-4     ``scan_in[4]`` ``scan_out[4]`` 668
-5     ``scan_in[5]`` ``scan_out[5]`` 668
-6     ``scan_in[6]`` ``scan_out[6]`` 668
-7     ``scan_in[7]`` ``scan_out[7]`` 661
+0     ``scan_in[0]`` ``scan_out[0]`` 667
+1     ``scan_in[1]`` ``scan_out[1]`` 667
+2     ``scan_in[2]`` ``scan_out[2]`` 667
+3     ``scan_in[3]`` ``scan_out[3]`` 667
+4     ``scan_in[4]`` ``scan_out[4]`` 667
+5     ``scan_in[5]`` ``scan_out[5]`` 667
+6     ``scan_in[6]`` ``scan_out[6]`` 667
+7     ``scan_in[7]`` ``scan_out[7]`` 664
 ===== ============== =============== ==========
 
-The lengths are those of release-j, 5,337 flip-flops in all with the
-register clones and the 55 spare flip-flops. Every chain shifts through
-exactly its length with ``rst_n`` low and high (release-j, ``make
+The lengths are those of release-k, 5,333 flip-flops in all with the
+register clones and the 57 spare flip-flops. Every chain shifts through
+exactly its length with ``rst_n`` low and high (release-k, ``make
 check-scan-shift``).
 
 Spare cells
@@ -249,9 +250,9 @@ Left to the chip
 ----------------
 
 - Metal fill. The block holds filler cells only and no metal fill, and the
-  metal density rules were not checked in release-j.
+  metal density rules were not checked in release-k.
 - The SRAM layouts. The kit's DRC deck treated the SRAMs as black boxes in
-  release-j.
+  release-k.
 - The whole TopMetal2 layer, with the supply grid described under Power.
 - The drop in the SoC grid, on top of the block's own.
 
@@ -261,8 +262,8 @@ Hand-off files
 ``make views`` writes the hand-off files into ``build/views`` (``VIEWS_DIR``
 selects another folder), and ``make views-check`` reads them back in a fresh
 session for each corner and mode and fails on a missing file or a failed
-read. The views of release-j pass this check, with the slacks of its
-sign-off run to within 3 ps.
+read. The views of release-k pass this check, with the slacks of its
+sign-off run to within 2 ps.
 
 ========================== =============================================================
 File                       Contents

@@ -337,27 +337,28 @@ the ECO stage.
 
 The trees of release-e (release 1.0, balanced on the platform's signal
 figure, trunk on Metal2 and Metal3), release-g (release 1.1, this tree
-stage) and release-j (release 1.2, with the spare clock gates on leaves),
-over 5,280, 5,279 and 5,282 register and 8 SRAM clock pins at the slow
-corner, the spare flip-flops left out (``scripts/clock_tree.tcl``):
+stage), release-j (release 1.2, with the spare clock gates on leaves) and
+release-k (release 1.3), over 5,280, 5,279, 5,282 and 5,276 register and
+8 SRAM clock pins at the slow corner, the spare flip-flops left out
+(``scripts/clock_tree.tcl``):
 
-=================================== ============ ============ ============
-Figure                              release-e    release-g    release-j
-=================================== ============ ============ ============
-Balancing chain buffers             463          286          174
-Clock buffers and inverters, final  1,710        1,225        1,120
-Clock gates                         140          140          195
-Skew, tree stage, estimates         0.269 ns     0.291 ns     0.293 ns
-Insertion delay, tree stage         2.619 ns     2.085 ns     2.018 ns
-Skew, routed, extracted             0.893 ns     0.402 ns     0.441 ns
-Insertion delay, routed, extracted  2.365 ns     1.995 ns     1.923 ns
-Leaves delayed by the ECO stage     307          0            0
-Skew after the ECO stage            0.512 ns     0.392 ns     0.449 ns
-Insertion delay after the ECO stage 2.365 ns     1.987 ns     1.930 ns
-=================================== ============ ============ ============
+=================================== ========= ========= ========= =========
+Figure                              release-e release-g release-j release-k
+=================================== ========= ========= ========= =========
+Balancing chain buffers             463       286       174       247
+Clock buffers and inverters, final  1,710     1,225     1,120     1,169
+Clock gates                         140       140       195       197
+Skew, tree stage, estimates         0.269 ns  0.291 ns  0.293 ns  0.283 ns
+Insertion delay, tree stage         2.619 ns  2.085 ns  2.018 ns  2.059 ns
+Skew, routed, extracted             0.893 ns  0.402 ns  0.441 ns  0.421 ns
+Insertion delay, routed, extracted  2.365 ns  1.995 ns  1.923 ns  1.846 ns
+Leaves delayed by the ECO stage     307       0         0         0
+Skew after the ECO stage            0.512 ns  0.392 ns  0.449 ns  0.421 ns
+Insertion delay after the ECO stage 2.365 ns  1.987 ns  1.930 ns  1.846 ns
+=================================== ========= ========= ========= =========
 
-The 195 clock gates of release-j are the design's 140 and the 55 spare
-gates.
+The 195 and 197 clock gates of release-j and release-k are the design's
+140 and their 55 and 57 spare gates.
 
 Release-g's stages up to detailed routing are those of release-f, its
 first clean run, whose ECO stage left one trunk net open
@@ -459,7 +460,7 @@ flip-flop.
 
 The clone of an instance takes the instance name followed by ``_clone`` and a
 number counted from 1, and its output net is named the same way from the
-original output net (``background.banks[0].memory.selected$_DFF_PN0__clone1``).
+original output net (``background.banks[0].memory.selected$_SDFF_PN0__clone1``).
 
 =================================== ================================ ===========
 Figure                              Value                            Run
@@ -680,8 +681,8 @@ other crossings changes the feed points and needs the analysis again.
 ================================== =================== ===========
 Figure                             Value               Run
 ================================== =================== ===========
-Power, workload, slow corner       20.35 mW            release-j
-Static drop, worse rail            0.143% (1.54 mV)    release-j
+Power, workload, slow corner       20.55 mW            release-k
+Static drop, worse rail            0.143% (1.54 mV)    release-k
 ================================== =================== ===========
 
 Release-e draws about half of the plan's lower bound, and most of the
@@ -708,16 +709,16 @@ clock, 5.58 mW in the 698 tree buffers that pass every edge and 6.13 mW in
 the 1,348 registers on the ungated clock. The power check divides the total
 as follows:
 
-================================== ============ ============ ============
-Group                              release-e    release-g    release-j
-================================== ============ ============ ============
-Clock network, buffers and gates   6.26 mW      5.94 mW      5.98 mW
-Registers                          7.13 mW      7.17 mW      7.20 mW
-Combinational cells                5.31 mW      4.93 mW      5.22 mW
-SRAMs                              1.96 mW      1.96 mW      1.96 mW
-Total, with leakage                20.66 mW     20.00 mW     20.35 mW
-Cell area                          736,750 um2  711,515 um2  731,684 um2
-================================== ============ ============ ============
+================================== ============ ============ ============ ============
+Group                              release-e    release-g    release-j    release-k
+================================== ============ ============ ============ ============
+Clock network, buffers and gates   6.26 mW      5.94 mW      5.98 mW      6.13 mW
+Registers                          7.13 mW      7.17 mW      7.20 mW      7.14 mW
+Combinational cells                5.31 mW      4.93 mW      5.22 mW      5.32 mW
+SRAMs                              1.96 mW      1.96 mW      1.96 mW      1.96 mW
+Total, with leakage                20.66 mW     20.00 mW     20.35 mW     20.55 mW
+Cell area                          736,750 um2  711,515 um2  731,684 um2  744,976 um2
+================================== ============ ============ ============ ============
 
 Release 1.1 (release-g) saves its 0.66 mW in the clock network (177 fewer
 balancing buffers and no delayed leaves) and in combinational cells (346
@@ -726,7 +727,10 @@ repair step added in both releases are listed in runs/release-1.1.rst.
 Release 1.2 (release-j) adds the spares (0.066 mW), stronger repeaters on
 chained long wires and the capture registers at the pins, and draws
 0.35 mW more than release 1.1, within release 1.0's total
-(runs/release-1.2.rst).
+(runs/release-1.2.rst). Release 1.3 (release-k) adds the synchronous reset
+of the input stage, the settings unit and the banks' read flags and draws
+0.20 mW more than release 1.2, 0.15 mW of it in the clock network
+(runs/release-1.3.rst).
 
 Interfaces and timing budgets
 -----------------------------

@@ -531,6 +531,36 @@ figure.
      - 0
      - 731,684
      - rehearsal-b.rst
+   * - release-k-1
+     - e23252b
+     - first start of release-k from a clean clone: stopped by hand in global placement, 3 minutes in, to take the SDC's half-period bound on rst_n (4178af9), an input of every stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.3.rst
+   * - release-k-2
+     - 4178af9 (flow inputs); checks, tests and documents brought to ac10d6b during detailed routing
+     - second start: every stage; routing 2 h 02 min; pre-ECO skew 0.421 ns, insertion 1.846 ns; ECO +0.244 ns extracted, hold +0.076 ns; sign-off stopped by hand after antenna failed on net10207 (ratio 273.17 on Metal3 at wire10214/A), left by the ECO stage; the other 25 checks that reported passed
+     - 0.244
+     - 0.000
+     - 0.076
+     - 0
+     - 0
+     - -
+     - release-1.3.rst
+   * - release-k
+     - 2b36eb2, electrical stage and after in release-k-2's build
+     - release 1.3, synchronized reset of the input stage, settings and bank read flags: make signoff resumed at the electrical stage (one diode at wire10214/A, one net routed again), SIGNOFF PASS with 29 pass and every own check passing; setup +0.245 ns, hold +0.077 ns, power 20.55 mW
+     - 0.245
+     - 0.000
+     - 0.077
+     - 0
+     - 0
+     - 744,976
+     - release-1.3.rst
 
 Probes beside the runs
 ----------------------

@@ -26,11 +26,12 @@ and thread count, and every figure against the previous release; the new
 `runs/signoff.csv` is committed with it, and every figure that moved by
 more than 2% is listed with its reason.
 
-Release 1.0 is commit 335463b, release 1.1 is commit f1b8227 and release
-1.2 is commit 4228938 (run release-j; release-i, an earlier signed-off run
-of release 1.2 that missed three targets, is commit 2dc6b24). Checking one
-out and running the steps above rebuilds it, on 8 threads as the releases
-were run; later commits do not change what those commits build.
+Release 1.0 is commit 335463b, release 1.1 is commit f1b8227, release 1.2
+is commit 4228938 (run release-j; release-i, an earlier signed-off run of
+release 1.2 that missed three targets, is commit 2dc6b24) and release 1.3
+is commit 2b36eb2 (run release-k). Checking one out and running the steps
+above rebuilds it, on 8 threads as the releases were run; later commits do
+not change what those commits build.
 
 A metal-only change on a release is built on that release's build folder
 (`make metal-eco CHANGE=eco/NAME.tcl`, below) and signed off with its own
@@ -102,5 +103,9 @@ bounds `nets_rerouted` by the count in `6_metal_nets.txt`.
 
 `eco/rehearsal.tcl` is the change that release 1.2 was rehearsed with, a
 path timed in func through spare gates of two islands into a spare
-flip-flop. `eco/dev_scan_swap.tcl` swaps two flip-flops of one scan chain.
-It follows the scan order of release 1.1 and needs no spare cells.
+flip-flop. It picks its register and islands from the database it runs
+on, and was run on the build of commit 4228938 (rehearsal-b).
+`eco/rehearsal_b.tcl` runs it with island 44 of release-i left out, for
+the build of commit 2dc6b24 (rehearsal-a). Neither has been run on release
+1.3's layout. `eco/dev_scan_swap.tcl` swaps two flip-flops of one scan
+chain. It follows the scan order of release 1.1 and needs no spare cells.

@@ -10,53 +10,67 @@ eight 1024x64 SRAMs.
 
 ![routed tdu](runs/route.png)
 
-The picture is release 1.2, the routed design of run release-j
+The picture is release 1.3, the routed design of run release-k
 (`make route-image`): the two SRAM strips at the west and east edges with
 their channels, the logic between them and the wires that cross from the
-channels to the centre, with the 55 spare islands highlighted in magenta.
+channels to the centre, with the 57 spare islands highlighted in magenta.
 
 ## Status
 
-Release 1.2 is run release-j: `make signoff` from a clean clone with build/
-a link to a new, empty folder, on 8 threads. Its first five starts stopped
-before the ECO stage (runs/README.rst); the sixth, commit 436af84, ran from
-the placement repair on in the same build, with the stages before it kept
-since their inputs had not changed. Its first ECO stage counted the spare
-flip-flops in its clock guards; the stage was run again from the routed
-database at e020dce, and sign-off then failed on two SRAM pins' slew by
-7 ps (0.602 against 0.595 ns), so the new electrical stage after the ECO
-(commit 4228938) sized their driver up and routed its two nets again, and
-the stages after it ran again in a copy of that build. That last run's
-whole sign-off ended in SIGNOFF PASS at `tdu` with 29 checks passed,
-writing runs/signoff.csv with `--record` (runs/release-1.2.rst), and
-`signoff run signoff/tdu.toml --release` then passed with 30 checks in 14 min, the record 17 of 17 on the same build.
-The pending list is empty. Every project check passes on the same layout
-and fails on its bad input. The three targets that release-i missed are
-met at the second attempt:
+Release 1.3 is run release-k at commit 2b36eb2: `make signoff` from a
+clean clone with build/ a link to a new, empty folder, on 8 threads. It
+changes the reset of the registers behind the memory request. With an
+asynchronous clear, a fall of `rst_n` between clock edges moved the SRAM's
+enable, write enable and address, and the memory gate's enable, inside the
+SRAM's setup and hold window, and could corrupt a background word that
+reset must keep. The input stage, the settings unit and the banks' read
+flags now take a reset that falls just after a rising edge of `clk` (two or
+three edges after `rst_n` falls) and rises with the other registers' reset,
+as a synchronous reset; the outputs still clear at once and the release
+edge is unchanged. `tdu_bank` asserts that its memory request moves only at
+rising edges: the bench's `reset` run trips it on release 1.2's RTL and
+passes on release 1.3's. The SDC bounds the paths from `rst_n` at half a
+period, so the interface manual gives the SoC 4.854 ns at the pin for a
+change to be taken at the next edge; `make check-reset-pin` times the
+assertion path through the second stage's clear arc, which sign-off leaves
+untimed, against the same bound. The model completes the writes in flight
+at a reset, and a second bench lowers `rst_n` at every depth of the
+pipeline. The outline, pins, SRAM places and flow scripts are release
+1.2's (runs/release-1.3.rst).
 
-- Hold at the fast corner +0.079 ns against +0.04 ns (release-i +0.029 ns):
-  the ECO stage now reads its SDC after extraction, so that its port
-  budgets take sign-off's reference register, and repairs hold with a
-  margin of 0.08 ns (runs/eco-b.rst).
-- Power 20.35 mW, below release 1.0's 20.66 mW (release-i 20.73 mW); the
-  spare clock gates now join the leaves of the registers around them
-  instead of taps of their own (45 taps and 174 balancing buffers against
-  49 and 272).
-- All 512 capture flip-flops within 30 um of their pin (15.78 um at
-  most, release-i 20 at up to 49.8 um): the channel mouths' half-density
-  blockages start clear of the capture rows, and the placement stage holds
-  the capture registers while it legalises.
+The run, at commit 4178af9 for every flow stage with its checks brought to
+ac10d6b during routing, took every stage from synthesis on; its first
+start (e23252b) was stopped three minutes in to take the SDC change. Its
+sign-off failed on one net over the antenna ratio that the ECO stage's
+diode repair had left (runs/release-1.3.rst), so the electrical stage now
+puts a diode at each such gate pin and routes the net again (commit
+2b36eb2), and `make signoff` ran again in the same build from that stage
+on, in 1 h 18 min: SIGNOFF PASS at `tdu` with 29 checks passed, writing
+runs/signoff.csv with `--record`. The `--release` run on the same build
+was still in its DRC when these records were written, so release 1.3 has no
+release verdict yet. Every project check
+passes on the final layout and fails on its bad input, and the pending list
+is empty. Setup is +0.245 ns and hold +0.077 ns at the fast corner, power
+20.55 mW (release 1.2: +0.150 ns, +0.079 ns, 20.35 mW); the ECO stage lost
+0.056 ns between its repair estimate and its extraction. A change of
+`rst_n` needs 0.822 ns at the pin to be taken at the next edge when it
+rises, and 1.379 ns through the clear arc when it falls, within the
+4.854 ns the manual gives.
 
-Setup is +0.150 ns (+0.15003) against the +0.15 ns target; the ECO
-stage's margin of 0.3 ns was set from a loss of 0.125 ns between its
-repair estimate and its extraction, and this run lost 0.153 ns, so it ends
-at the target's edge. A metal-only change rehearsed on release-j's final
-database ended in SIGNOFF PASS with 30 checks under `[frozen]`, 9 nets
-rerouted and no cell added, removed, resized or moved, at the first island
-pair that it picked; the design's worst setup slack fell by 0.3 ps with
-it, to +0.1498 ns (runs/rehearsal-b.rst). On release-i's database
-(runs/rehearsal-a.rst) it passed once an island whose spare pin lay under
-another net's wire was left out.
+Release 1.2 is run release-j at commit 4228938: `make signoff` from a
+clean clone, whose sixth start ran from the placement repair on in the same
+build, with the ECO stage and the new electrical stage run again (runs/
+release-1.2.rst). Its whole sign-off ended in SIGNOFF PASS with 29 checks,
+`--release` with 30 and the record 17 of 17, with hold +0.079 ns, power
+20.35 mW and all 512 capture flip-flops within 30 um, and setup +0.150 ns
+at its +0.15 ns target. A metal-only change rehearsed on release-j's final
+database (`eco/rehearsal.tcl` on the build of commit 4228938,
+runs/rehearsal-b.rst) ended in SIGNOFF PASS with 30 checks under
+`[frozen]`, 9 nets rerouted and no cell added, removed, resized or moved;
+on release-i's database (`eco/rehearsal_b.tcl` on the build of commit
+2dc6b24, runs/rehearsal-a.rst) it passed once an island whose spare pin
+lay under another net's wire was left out. Neither has been run on
+release 1.3's layout, whose islands are new.
 
 Release-i (commit 2dc6b24), the first signed-off run of release 1.2, stays
 recorded in runs/release-1.2.rst: SIGNOFF PASS with 29 checks, `--release`
@@ -168,16 +182,37 @@ Known weaknesses, as they stand:
   Release 1.1 addresses all four.
 - The ECO stage's setup margin of 0.3 ns rests on a loss of 0.125 ns
   between its repair estimate and its extraction (release-g); release-i
-  lost 0.119 ns and release-j 0.153 ns, which leaves release-j's setup at
-  the +0.15 ns target's edge. Pre-ECO skew, 0.441 ns, is likewise within
-  9 ps of its 0.45 ns target.
+  lost 0.119 ns, release-j 0.153 ns, which left its setup at the +0.15 ns
+  target's edge, and release-k 0.056 ns. The loss is not bounded by
+  anything but these four runs.
+- The ECO stage's diode repair works from global routes. In release-k it
+  left one net over the antenna ratio and went on; the electrical stage
+  after it now puts a diode at each gate pin still over the ratio and
+  stops if one remains after routing, but the ECO stage itself does not
+  stop.
+- A reset shorter than the minimum of four cycles can clear the output
+  side and leave the input stage running (the `short_reset` task of
+  tests/formal/line_start.sby shows one), so the minimum length is a hard
+  requirement on the SoC. Sign-off's mutant proof does not bound the reset
+  length, so it keeps mutant 109, the lost reset of `s6_line_start` in
+  `tdu_output`, as a survivor; tests/formal/line_start.sby proves it
+  changes no output within the minimum length (runs/bench.rst).
+- The request check in `tdu_bank` is simulation code in the RTL: a copy
+  of the request taken at the falling edge, read only by an assertion.
+  Synthesis drops it; it runs in every bench run on the RTL, and not on
+  netlists.
+- Sign-off times the release paths from `rst_n` but not the assertion path
+  through the synchronizer's clear arc; only `make check-reset-pin` holds
+  that path to the SDC's bound.
 - A design net's wire can lie over a spare's pin, and the metal-only stage
   then cannot reach that spare without moving the wire (rehearsal-a's
   first island pair). The islands are not kept clear of other nets'
   wiring, and the island report does not say which spares are reachable.
 - Detailed routing spends most of its time at one spot, the pins of bank
   7 at the east strip's lower channel mouth, in single-threaded passes
-  of up to 21 minutes (release-i and release-j alike).
+  of up to 21 minutes (release-i and release-j alike). Release-k's
+  routing took 2 h 02 min, and its ECO stage's routing spent about
+  20 minutes in one such pass.
 - The fitted placement figures still differ from extraction net by net
   (long clock nets' wire delay at a median of 0.68 to 0.75 times
   extraction), so the routed tree spreads more than the tree stage
@@ -185,49 +220,50 @@ Known weaknesses, as they stand:
 - The ECO stage's detailed routing, in a session of its own, reads the
   double-width trunk wires at default width, marks a spacing fault on the
   trunk's centre net and reroutes it, leaving a pin open; the stage's
-  repair of open nets routes it again (release-g to release-j). Destroying
-  the trunk wires before that routing kept the net whole in one trial, but
-  the stage does not do so.
+  repair of open nets routes it again (release-g to release-j; in
+  release-k it found no open net). Destroying the trunk wires before that
+  routing kept the net whole in one trial, but the stage does not do so.
 
-The figures below are from the runs named in each row; release-j is
-release 1.2, and rows measured on it give release 1.1's value (release-g)
-beside.
+The figures below are from the runs named in each row; release-k is
+release 1.3, and rows measured on it give release 1.2's value (release-j)
+beside where it moved.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice-pair cycles (bench workload) | at most 8,200 | 8,196 | bench `test=workload` | 1b11c0f |
-| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-j, `make check-latency` | 4228938 |
-| Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 31,586 cells without buffers and ties, 38,665 with them, and 8 SRAMs | release-g, sign-off's size check | f1b8227 |
+| Latency, input register to tagged output | exactly 10 cycles | 10 on the RTL and on the final netlist | bench; release-k, `make check-latency` | 2b36eb2 |
+| Open-cluster slots | 4 to 12, cells nearest 32,000 | 6 slots, 32,243 cells without buffers and ties, 39,357 with them, and 8 SRAMs (release 1.1: 31,586 and 38,665) | release-k, sign-off's size check | 2b36eb2 |
 | SRAM area | at least 2,111,000 um2 | 2,111,569 um2 (8 x 263,946) | release-g | f1b8227 |
-| Starting utilization | 52% | 51.97% | release-g | f1b8227 |
+| Starting utilization | 52% | 52.15% (release 1.1: 51.97%) | release-k, `make check-utilization` | 2b36eb2 |
 | Outline | frozen at RTL freeze | core 2806.56 x 1871.10 um, die 2857.44 x 1924.02 um (5,497,772 um2) | release-g | f1b8227 |
 | Setup at the slow corner, placed, ideal clock, +12% capacitance | no worse than -0.49 ns | -0.031 ns, TNS -0.106 ns (release 1.0: -0.011, -0.075 ns) | release-g | f1b8227 |
 | Global route | no overflow | none | release-g | f1b8227 |
-| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.596 ns (+0.577, +0.746, +0.150 ns), extracted (release 1.1: 0.709 ns) | release-j | 4228938 |
-| Setup, routed, every corner and mode | at least +0.15 ns (release 1.2) | +0.150 ns, func at the slow corner (release 1.1: +0.018 ns) | release-j | 4228938 |
-| Hold, routed, every corner and mode | at least +0.04 ns at the fast corner (release 1.2) | +0.079 ns at the fast corner, shift mode (release 1.1: +0.044 ns; release-i +0.029 ns) | release-j | 4228938 |
-| Clock insertion delay and skew, after the ECO stage | 2.7 ns and 0.6 ns | 1.930 ns and 0.449 ns, extracted (release 1.1: 1.987 and 0.392 ns) | release-j, `make check-clock-tree` | 4228938 |
-| Clock insertion delay and skew, before the ECO stage | 2.5 ns and 0.45 ns | 1.923 ns and 0.441 ns, extracted, no leaf delayed and no SRAM clock buffer added (release 1.1: 1.995 and 0.402 ns) | release-j | 4228938 |
-| Clock buffers and inverters | fewer than release 1.0 | 1,120 (release 1.0: 1,710; release 1.1: 1,225) | release-j, `make check-clock-tree` | 4228938 |
-| DRC and LVS, kit decks | clean | both pass, spares included, DRC 41 minutes | release-j | 4228938 |
-| Power, workload at the slow corner | below release 1.0's 20.66 mW | 20.35 mW; clock network 5.98 mW, spares 0.066 mW (release 1.1: 20.00 and 5.94 mW; release-i 20.73 mW) | release-j, `build/power_groups.txt` | 4228938 |
-| Static IR drop | 3% per rail | 0.143% on the worse rail (release 1.1: 0.156%) | release-j | 4228938 |
-| Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs pass, lines 100% (909 of 909), branches 100% (287 of 287), mutants 30 of 30 and 20 of 20 caught, none surviving | release-e | 335463b |
-| Scan chains | 8 chains of at most 800 | 8 chains (seven of 668, one of 661, the 55 spare flip-flops on them), shift passes on the final database | release-j, `make check-scan-shift` | 4228938 |
-| TopMetal2 | nothing drawn | no shape in the GDS | release-j | 4228938 |
-| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 73 ps at the typical corner (release 1.1: 67 ps) | release-j | 4228938 |
-| Antenna, diodes credited only below the layer checked | ratio 200 | no gate over 200 (the deck reports only gates over the ratio; release 1.0: three SRAM data-pin gates at 200.8 to 206.8) | release-j, `make check-antenna-strict` | 4228938 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30, record 17 of 17 | release-j | 4228938 |
+| Stage balance, ratio, range, background | within 1.5 ns after routing | 0.300 ns (+0.544, +0.514, +0.245 ns), extracted (release 1.2: 0.596 ns) | release-k | 2b36eb2 |
+| Setup, routed, every corner and mode | at least +0.15 ns (release 1.2) | +0.245 ns, func at the slow corner (release 1.2: +0.150 ns) | release-k | 2b36eb2 |
+| Hold, routed, every corner and mode | at least +0.04 ns at the fast corner (release 1.2) | +0.077 ns at the fast corner, func mode, to an SRAM address pin (release 1.2: +0.079 ns) | release-k | 2b36eb2 |
+| Clock insertion delay and skew, after the ECO stage | 2.7 ns and 0.6 ns | 1.846 ns and 0.421 ns, extracted (release 1.2: 1.930 and 0.449 ns) | release-k, `make check-clock-tree` | 2b36eb2 |
+| Clock insertion delay and skew, before the ECO stage | 2.5 ns and 0.45 ns | 1.846 ns and 0.421 ns, extracted, no leaf delayed and no SRAM clock buffer added (release 1.2: 1.923 and 0.441 ns) | release-k | 2b36eb2 |
+| Clock buffers and inverters | fewer than release 1.0 | 1,169 (release 1.0: 1,710; release 1.2: 1,120) | release-k, `make check-clock-tree` | 2b36eb2 |
+| DRC and LVS, kit decks | clean | both pass, spares included, DRC 59 minutes | release-k | 2b36eb2 |
+| Power, workload at the slow corner | below release 1.0's 20.66 mW | 20.55 mW; clock network 6.13 mW, spares 0.070 mW (release 1.2: 20.35 and 5.98 mW) | release-k, `build/power_groups.txt` | 2b36eb2 |
+| Static IR drop | 3% per rail | 0.143% (1.54 mV) on the worse rail (release 1.2: 0.143%) | release-k | 2b36eb2 |
+| Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs and the reset sweep bench pass, lines 100% (916 of 916), branches 100% (287 of 287), mutants 30 of 30 and 19 of 20 caught; mutant 109 survives and is proved to change no output within the minimum reset length (runs/bench.rst); 100 and 101 set aside by rule | release-k | 2b36eb2 |
+| Scan chains | 8 chains of at most 800 | 8 chains (seven of 667, one of 664, the 57 spare flip-flops on them), shift passes on the final database | release-k, `make check-scan-shift` | 2b36eb2 |
+| TopMetal2 | nothing drawn | no shape in the GDS | release-k | 2b36eb2 |
+| Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 69 ps (release 1.2: 73 ps); worst SRAM data-pin slew 0.578 ns against 0.595 ns | release-k | 2b36eb2 |
+| Antenna, diodes credited only below the layer checked | ratio 200 | no gate over 200 (the deck reports only gates over the ratio; release 1.0: three SRAM data-pin gates at 200.8 to 206.8) | release-k, `make check-antenna-strict` | 2b36eb2 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` not finished (release 1.2: `--release` 30, record 17 of 17) | release-k | 2b36eb2 |
 | Metal-only change on the base | SIGNOFF PASS under `[frozen]` | SIGNOFF PASS, 30 checks; 9 nets rerouted, no cell added, moved or resized; the design's worst setup +0.1498 ns after the change against +0.1500 before | rehearsal-b | 4228938 and eco/rehearsal.tcl |
-| Spare islands | every register within 200 um of a free spare of each kind | 55 islands, 1,320 cells, 16,765 um2 (2.29% of the final cell area); worst 183.8 um (nor3) | release-j, `make check-spares` | 4228938 |
-| Capture flip-flops | within 30 um of their `A_DOUT` pin | all 512, at most 15.78 um, median 12.28 um; no buffer between pin and register; read setup at least +1.344 ns, next stage at least +0.289 ns (release 1.1: 204 over 30 um, up to 1,801 um, six buffers; release-i 20 over 30 um) | release-j, `make check-capture` | 4228938 |
-| Trunk nets on Metal4 to TopMetal1 | at least 90% | 98.4 to 99.8% | release-j | 4228938 |
-| CI (`.ci/run`) in a fresh clone | about 20 minutes | 3 min 58 s, test and flow side by side, empty HOME, machine otherwise idle | CI of 134b487 | 134b487 |
+| Spare islands | every register within 200 um of a free spare of each kind | 57 islands, 1,368 cells, 17,375 um2 (2.39% of the final cell area); worst 181.2 um (a21oi) | release-k, `make check-spares` | 2b36eb2 |
+| Capture flip-flops | within 30 um of their `A_DOUT` pin | all 512, at most 15.78 um, median 12.28 um; no buffer between pin and register; read setup at least +1.195 ns, next stage at least +0.799 ns (release 1.1: 204 over 30 um, up to 1,801 um, six buffers) | release-k, `make check-capture` | 2b36eb2 |
+| Trunk nets on Metal4 to TopMetal1 | at least 90% | 98.6 to 99.8% | release-k | 2b36eb2 |
+| Reset at the pin | every path from `rst_n` within 4.854 ns, clear arc included | release 0.822 ns, assertion through the second stage's clear 1.379 ns | release-k, `make check-reset-pin` | 2b36eb2 |
+| CI (`.ci/run`) in a fresh clone | about 20 minutes | 6 min 11 s, test and flow side by side, empty HOME, with the sign-off's release run sharing the machine | CI of 2b36eb2 | 2b36eb2 |
 
 The cell counts in the table are sign-off's, on the synthesized netlist:
 the SRAMs are left out, and the one delay cell counts as a buffer.
-`make cells` counts every instance of the same netlist, 38,673 in all and
-31,595 without buffers and ties. Of the 52 mutants that release-e drew,
+On release-g's netlist `make cells` counted every instance, 38,673 in all
+and 31,595 without buffers and ties. Of the 52 mutants that release-e drew,
 two in control logic were replaced by new draws: one was proved to change
 no output, and one was set aside without proof by sign-off's rule for SRAM
 pins and scan mode.
@@ -272,7 +308,10 @@ reads them back in a fresh session for each corner and mode, and runs the
 whole sign-off with `--record` and the project's own checks beside it on the
 final netlist and the slow corner's SPEF. It took 3 h 30 min on 8 threads in
 release-i, with other runs sharing the machine, and 2 h 22 min in
-release-g; release-j's detailed routing alone took 2 h 41 min.
+release-g; release-j's detailed routing alone took 2 h 41 min. In
+release-k the stages up to the views took 3 h 29 min (detailed routing
+2 h 02 min, the ECO stage 58 min), and the electrical stage with
+everything after it, sign-off included, 1 h 18 min.
 `make own-checks` and `make own-faults` run the project's own
 checks and show each one failing on its bad input; `make
 check-antenna-strict` is a probe of the final GDS beside them
@@ -290,6 +329,7 @@ regenerates the bench vectors from the model.
 | `model/` | Python reference model and the vector generator |
 | `tests/cases/` | bench vectors written by the generator, and inputs of the own checks |
 | `tests/formal/` | harnesses and SymbiYosys files of the mutant proofs |
+| `tests/reset_sweep_tb.sv` | second testbench, resets at every depth of the pipeline |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | synthesis settings and the OpenROAD stages |
