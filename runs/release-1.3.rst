@@ -92,9 +92,11 @@ own check passed and failed on its bad input::
     PASS  drc          3 of 3 items passed, 3539 s
     SIGNOFF PASS tdu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-``signoff run signoff/tdu.toml --release`` then started on the same build
-and was still in its DRC, after 16 minutes, when this record was written;
-its verdict is not recorded.
+``signoff run signoff/tdu.toml --release`` then passed on the same build
+with 30 checks and the record 17 of 17, in 22 min 30 s (DRC 22 min)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ===================================== ================= =================
 Figure                                release-k (1.3)   release-j (1.2)

@@ -46,9 +46,9 @@ diode repair had left (runs/release-1.3.rst), so the electrical stage now
 puts a diode at each such gate pin and routes the net again (commit
 2b36eb2), and `make signoff` ran again in the same build from that stage
 on, in 1 h 18 min: SIGNOFF PASS at `tdu` with 29 checks passed, writing
-runs/signoff.csv with `--record`. The `--release` run on the same build
-was still in its DRC when these records were written, so release 1.3 has no
-release verdict yet. Every project check
+runs/signoff.csv with `--record`, and `signoff run signoff/tdu.toml
+--release` then passed on the same build with 30 checks, the record 17 of
+17, in 22 min 30 s. Every project check
 passes on the final layout and fails on its bad input, and the pending list
 is empty. Setup is +0.245 ns and hold +0.077 ns at the fast corner, power
 20.55 mW (release 1.2: +0.150 ns, +0.079 ns, 20.35 mW); the ECO stage lost
@@ -252,7 +252,7 @@ beside where it moved.
 | TopMetal2 | nothing drawn | no shape in the GDS | release-k | 2b36eb2 |
 | Electrical (slew, load, fanout) | Liberty limits | passes, clock-pin slew 69 ps (release 1.2: 73 ps); worst SRAM data-pin slew 0.578 ns against 0.595 ns | release-k | 2b36eb2 |
 | Antenna, diodes credited only below the layer checked | ratio 200 | no gate over 200 (the deck reports only gates over the ratio; release 1.0: three SRAM data-pin gates at 200.8 to 206.8) | release-k, `make check-antenna-strict` | 2b36eb2 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` not finished (release 1.2: `--release` 30, record 17 of 17) | release-k | 2b36eb2 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30, record 17 of 17 | release-k | 2b36eb2 |
 | Metal-only change on the base | SIGNOFF PASS under `[frozen]` | SIGNOFF PASS, 30 checks; 9 nets rerouted, no cell added, moved or resized; the design's worst setup +0.1498 ns after the change against +0.1500 before | rehearsal-b | 4228938 and eco/rehearsal.tcl |
 | Spare islands | every register within 200 um of a free spare of each kind | 57 islands, 1,368 cells, 17,375 um2 (2.39% of the final cell area); worst 181.2 um (a21oi) | release-k, `make check-spares` | 2b36eb2 |
 | Capture flip-flops | within 30 um of their `A_DOUT` pin | all 512, at most 15.78 um, median 12.28 um; no buffer between pin and register; read setup at least +1.195 ns, next stage at least +0.799 ns (release 1.1: 204 over 30 um, up to 1,801 um, six buffers) | release-k, `make check-capture` | 2b36eb2 |
