@@ -553,7 +553,7 @@ figure.
      - release-1.3.rst
    * - release-k
      - 2b36eb2, electrical stage and after in release-k-2's build
-     - release 1.3, synchronized reset of the input stage, settings and bank read flags: make signoff resumed at the electrical stage (one diode at wire10214/A, one net routed again), SIGNOFF PASS with 29 pass and every own check passing; setup +0.245 ns, hold +0.077 ns, power 20.55 mW
+     - release 1.3, synchronized reset of the input stage, settings and bank read flags: make signoff resumed at the electrical stage (one diode at wire10214/A, one net routed again), SIGNOFF PASS with 29 pass and every own check passing, --release 30 with the record 17 of 17; setup +0.245 ns, hold +0.077 ns, power 20.55 mW
      - 0.245
      - 0.000
      - 0.077
